@@ -178,7 +178,7 @@ request                                  the held address and data; no
                                          acknowledge reaches the host
 cfg reset before the core saw the        the access is not done
 request
-request raised in the first cycle       accepted once the logic leaves reset
+request raised in the first cycle        accepted once the logic leaves reset
 after either reset ends
 =======================================  ====================================
 

@@ -20,8 +20,8 @@ u_sequencer                         sfb_sequencer
 u_ingress                           sfb_ingress
 u_lq0 .. u_lq3, u_l2q, u_l3q        sfb_level_queue (holds sfb_sram_2p
                                     u_sram, which holds the macro u_ram)
-u_sch1a, u_sch1b, u_sch2a, u_sch2b, sfb_sram_1p (holds the macro u_ram)
-u_sch3a, u_sch3b
+u_sch1a, u_sch1b, u_sch2a,          sfb_sram_1p (holds the macro u_ram)
+u_sch2b, u_sch3a, u_sch3b
 u_engine1 .. u_engine3              sfb_hb_engine
 u_combiner1 .. u_combiner3          sfb_combiner
 u_mbist                             sfb_mbist

@@ -1,0 +1,251 @@
+Design review
+=============
+
+The plan of Baldachin-SFB, the three-level half-band recombiner for one
+downlink port, was reviewed against the requirements before any design work.
+Concrete cases were worked through it step by step (macro rows and channels
+against the outline, port budgets across corners, clocking, power, and the
+design's own hazards), and a fault was kept only where a case showed it. The
+plan was then fixed. Each fix below is given as :doc:`architecture` and
+:doc:`interface` now state it, which in several places goes further than the
+first fix.
+
+Bench runs are named by their plusargs (``+test=reconfig``) and are described
+in :doc:`verification`. Timing, placement and route figures are recorded in
+runs/. Results are kept there and not in this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - core_rst_n is asserted alone for three cycles in full traffic. The
+       link had no ready, so the switch keeps sending into reset. The queued
+       entries and the credits in flight are lost for good, and an
+       asynchronous reset between credit launch and capture can send a valid
+       credit with a partly cleared slot number.
+     - high
+     - sw_ready is low while the core logic is in reset. The switch stops
+       within 8 cycles and zeroes its credit pools. Credits reach a slot again
+       when it is enabled and whenever sw_ready rises while it is enabled. The
+       credit output flops reset synchronously. A sample for a slot that holds
+       no credit is dropped and sets ERROR.no_credit.
+     - ``+test=core_reset`` (reset in mid-traffic, credits balanced per slot,
+       a sample offered in the first cycle after release)
+   * - DR-2
+     - Reset is released with no register written. The sequencer reads
+       uninitialised schedule words from cycle 0, so sw_credit_valid is
+       unknown in four-state simulation and random in silicon.
+     - high
+     - The run bit resets to 0, and while it is 0 there are no queue reads,
+       no credits and fmt_valid is low. Each schedule word has a valid bit,
+       and a read of an invalid word or of a sample index below 0 gives a
+       zero sample. Core reset invalidates every schedule, so software loads
+       and swaps one before it sets run.
+     - * four-state reset simulation (Icarus)
+       * ``+test=quiet`` (no credit and no fmt_valid for 1,000 cycles)
+   * - DR-3
+     - cfg_rst_n is asserted during a write after the core's synchroniser has
+       seen the request. The reset clears the held address and data, and the
+       core writes 0 to CTRL. A core_rst_n after a read but before reg_ack
+       completes the read with 0.
+     - high
+     - The held address, write data and read data of the crossing have no
+       reset. Resets clear only the request and acknowledge levels and their
+       synchronisers. The core copies address and data on the synchronised
+       request edge. The outcome of every interrupted access is tabled in
+       :doc:`interface` (Resets).
+     - ``+test=cfg_reset`` and ``+test=core_reset``, each with an access in
+       the first cycle after the reset ends
+   * - DR-4
+     - MBIST is started in full traffic. Up to nine functional accesses are
+       active in the cycle before BIST_EN rises, which the macro datasheets
+       forbid. March data then reaches the level pipelines and sends credits
+       and fmt_valid, and afterwards every schedule word is 0.
+     - high
+     - A start is accepted only while run is 0 and MBIST is idle, and is
+       otherwise refused with ERROR.ctrl_refused. sw_ready falls 16 cycles
+       before the first BIST access. The wrappers hold MEN and BIST_MEN low in
+       the cycle before and after each BIST_EN edge, and BIST_CLK is on the
+       CLK net. At the end the leaf pointers and the slots' credit state are
+       cleared and credits are granted again. Software reloads the schedules.
+     - * ``+test=mbist`` (start refused in mid-workload, pass on all 12
+         macros)
+       * assertion on MEN and BIST_MEN in the SRAM wrappers
+       * MBIST pass on the final netlist in sign-off's gate-level runs
+   * - DR-5
+     - Eight one-unit slots become 1, 1, 2, 4 at one frame boundary. Levels 2
+       and 3 apply the new schedule to samples made under the old one, the
+       level-3 lag jumps by 21 entries, credits of old samples leave under new
+       slot numbers, and a shadow write in flight meets the sequencer's read
+       on a single-port macro.
+     - medium
+     - A slot that changes is stopped first and its units drain (DRAINED). A
+       swap is hitless only for entries that are the same in both tables.
+       Each unit's credit owner follows the slot configuration only once the
+       unit is drained. Shadow writes are refused with ERROR.sched_refused
+       while a swap is pending. Nothing is cleared by hand (see SR-3).
+     - ``+test=reconfig`` (8x1 to 1, 1, 2, 4 and back in mid-traffic,
+       against the model, credits balanced per slot)
+   * - DR-6
+     - Rows of two two-port and two single-port macros need 1,879 um plus
+       channels in a core about 2,028 um wide. The channels shrink to 40 to
+       69 um, where the kit's notes report global-route failures between
+       stacked SRAMs, and at HB_TAPS = 11 the row no longer fits.
+     - high
+     - Two-port macros are placed only in the north strip and in a centred
+       middle strip with at least 250 um open at each end for every
+       north-south crossing. The six schedule macros form a row on the south
+       edge with a pin window at its centre. Soft blockages fill the macro
+       gaps. The minimum core width of about 1,880 um is derived and checked
+       in :doc:`floorplan`.
+     - * ``make check-floorplan``
+       * global-route overflow in runs/
+   * - DR-7
+     - The cell count that picks HB_TAPS moves by more than one tap step with
+       flow settings (ABC buffers, repair), and a step down to 11 taps
+       shrinks the outline below the macro rows.
+     - medium
+     - The count is of placed standard cells after global placement, with
+       scan flops and repair buffers and without ABC buffers, fill or taps.
+       HB_TAPS is chosen once before RTL freeze, and the floorplan is checked
+       at the chosen value.
+     - cell counts at first synthesis and after global placement, with the
+       choice, in runs/
+   * - DR-8
+     - With the SRAM clock 0.5 ns early, the address hold at the slow corner
+       (0.85 to 1.0 ns against 0.36 ns of flop clock-to-output) misses by
+       about 0.24 ns, and by 0.08 ns at the fast corner.
+     - medium
+     - The SRAM clock pins see the edge at least 0.75 ns early at the slow
+       corner and 0.35 ns at the fast, measured for each macro after the tree
+       is built. The early branch is built by script, because the tree
+       builder ignores pin latencies. Hold cells on SRAM inputs are the
+       fallback, with their area budgeted at the macro edges.
+     - clock arrival at each macro after clock tree synthesis, and hold
+       slack at slow and fast, in runs/
+
+The plan's macro power sums were also corrected, to 24 mW in the queue
+macros and 6 mW in schedule reads. They follow from the energy per access in
+the macros' typical Liberty (33.4 pJ write and 26.0 pJ read on the two-port
+macro, 14.2 pJ read on the single-port macro) at 133 MHz.
+
+The following were recomputed and found to close: per-level rates and port
+use, forwarded wide-slot timing, queue depth for every lag at 11 to 19 taps,
+the depth of the credit path, the west and east port budgets against the mean
+clock arrival, the two-port read path, and static IR drop and current density
+with five taps per rail (an estimate of 4 to 17 mV at 75 mA).
+
+Second review
+-------------
+
+A second review read the plan against the requirements, with nothing run,
+and gave six more cases. Each holds for the plan as written. The
+specification now settles every one, so the table gives the rule that
+replaced the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - how the specification settles it
+     - covered by
+   * - SR-1
+     - A four-unit slot is spread over u_lq0 and u_lq1. One sample reaches
+       u_lq0 just after its read while u_lq1 is on time, so u_lq0 feeds a
+       zero and falls one sample behind. The even samples then stay one
+       position behind the odd ones until the slot is restarted, and the
+       underflow count shows a single event.
+     - high
+     - Level 1 decides each round's leaf reads from a snapshot taken before
+       the round's first read. A slot is read only if every one of its units
+       is non-empty. Otherwise all its units are fed zero samples, nothing is
+       read, and one underflow is counted. Each slot records its start round
+       in SLOT_START, and zero rounds before it count no underflow.
+     - * ``+test=review`` (underflow forced on a four-unit slot, order
+         checked against the model)
+       * ``+test=wide8``
+   * - SR-2
+     - After core reset run is 0 and no slot is enabled, so the grant made at
+       reset reaches nobody. If it is made at first run instead, a slot later
+       moved from two units to one still has 256 credits for 128 entries, and
+       a slot added beside it never gets any.
+     - high
+     - A slot of width w is granted 128·w credits when it is enabled and
+       whenever sw_ready rises while it is enabled. Grants are sent only
+       while run is set and sw_ready is high, and returned credits go first.
+       Enabling a slot clears its credit count. The switch must zero a
+       stopped slot's pool before its units are configured again.
+     - * ``+test=reconfig`` (slot narrowed and a slot added without a
+         reset, credits balanced per slot)
+       * ``+test=credit``
+   * - SR-3
+     - Units 0 and 1 carry separate slots, and slot 1 is stopped while slot 0
+       runs. Level-2 input 0 and level-3 input 0 keep carrying slot 0, so a
+       drain "at every level" never finishes, and clearing those queues would
+       corrupt slot 0. A lone two-unit slot never drains either, because its
+       zero reads keep a seven-entry lag in its level-2 queue.
+     - high
+     - A unit is drained when its leaf queue is empty and it has been fed
+       zero samples for at least 64 consecutive running rounds. That is
+       longer than any path through filter state, level offset and lag.
+       Nothing is cleared by hand, and the level queues are addressed by
+       sample index, so they need no clearing. A unit with no enabled owner is
+       read whenever it is non-empty, so a stopped slot always empties.
+     - * ``+test=reconfig`` (one slot stopped beside a running one, the
+         running slot checked against the model)
+       * ``+test=review`` (lone two-unit slot)
+   * - SR-4
+     - Level 1 writes node 0's pair to level-2 input 0 in cycles 0 and 1 and
+       node 1's pair to input 1 in cycles 2 and 3. Level 2 reads input 0 in
+       cycles 1 and 5 and input 1 in cycles 2 and 6. Input 0 starts in cycle
+       1 and input 1 only in cycle 6, so the node adds sample n of one child
+       to sample n-1 of the other for good. The seven-sample lag has the
+       same error.
+     - high
+     - The level queues are addressed by sample index, not by occupancy. Each
+       level runs a fixed three rounds behind the level below and reads index
+       J - lag of an input, where the base index J follows from the round
+       count. An index below 0 reads as zero, so every legal schedule order
+       gives the same output.
+     - * ``+test=review`` (several legal schedule orders against the
+         model)
+       * ``+test=model``
+   * - SR-5
+     - Run is cleared in mid-traffic and MBIST is started. With sw_ready high
+       the switch fills unit 0 to 128 entries and spends all its credits.
+       MBIST overwrites the queue and its pointers are cleared at the end, so
+       those credits never return and the slot hangs until a core reset.
+       Samples sent during MBIST are lost as well.
+     - high
+     - sw_ready is low from 16 cycles before the first BIST access until
+       MBIST ends, and the switch stops within 8 cycles and zeroes its pools.
+       At the end the leaf pointers and the slots' credit counts, started
+       flags and sample counters are cleared. sw_ready then rises, which
+       grants every enabled slot its credits again.
+     - ``+test=mbist`` (MBIST after traffic has filled the leaf queues,
+       traffic resumed afterwards)
+   * - SR-6
+     - After one swap table b is active. A core reset alone returns the
+       select to table a, so an old schedule runs. The asynchronous reset can
+       also move address and enable flops inside the SRAM hold window and
+       corrupt a word. A reload does not help while a swap waits for a frame
+       boundary that never comes with run at 0.
+     - medium
+     - Core reset selects table a and invalidates every table. While run is
+       0 a swap takes effect in the next cycle. Setting run starts the
+       timebase at t = 0, where every level reads entry 0. Software must load
+       the shadow table and swap before it sets run.
+     - ``+test=core_reset`` (reset after a swap, reload, swap and run
+       against the model)
