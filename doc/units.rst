@@ -111,7 +111,8 @@ and reads through port B of a two-port macro, and compares the read data in
 a flop.
 
 ``sfb_mbist``: start (a pulse, already checked by the register file), busy,
-done, pass, fail[11:0] (collated from the collars' bist_fail), hold_ready
+done, pass, fail[11:0], bist_fail[11:0] (the collars' flags, in MBIST_FAIL
+order), hold_ready
 (sw_ready low), clear_queues (a one-cycle pulse at the end), and the command
 bus bist_en, bist_valid, bist_write, bist_addr, bist_value, bist_clear to all
 twelve wrappers.
@@ -127,6 +128,7 @@ port                    dir  meaning
 ======================  ===  ================================================
 cfg_clk, cfg_rst_n      in   cfg domain (after the clock mux and reset sync)
 core_clk, core_rst_n    in   core domain
+test_scan_en            in   clock gate test enable
 reg_*                   in   the register port pins; reg_ack, reg_rdata out
 run                     out  CTRL.run
 frame_rounds[4:0]       out  FRAME.rounds

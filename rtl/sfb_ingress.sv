@@ -1,0 +1,613 @@
+// Switch link ingress with gain, leaf writes, leaf read decisions and credits.
+module sfb_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_scan_en,
+
+  input  logic         sw_valid,
+  input  logic [2:0]   sw_slot,
+  input  logic [11:0]  sw_i,
+  input  logic [11:0]  sw_q,
+  output logic         sw_ready,
+  output logic         sw_credit_valid,
+  output logic [2:0]   sw_credit_slot,
+
+  input  logic         run,
+  input  logic [7:0]   slot_enable,
+  input  logic [15:0]  slot_width,
+  input  logic [23:0]  slot_base,
+  input  logic [87:0]  slot_gain,
+  output logic [7:0]   drained,
+  output logic [127:0] underflow,
+  output logic [7:0]   started,
+  output logic [127:0] start_round,
+  output logic         err_no_credit,
+  output logic         err_leaf_full,
+
+  input  logic         hold_ready,
+  input  logic         clear_queues,
+
+  input  logic         l1_active,
+  input  logic         l1_read,
+  input  logic [2:0]   l1_unit,
+  input  logic         l1_round_start,
+  input  logic         l1_round_end,
+  input  logic [15:0]  l1_round,
+
+  // leaf queues, one field a macro
+  output logic [3:0]   lq_wr_en,
+  output logic         lq_wr_unit,
+  output logic [31:0]  lq_wr_data,
+  output logic [3:0]   lq_rd_en,
+  output logic         lq_rd_unit,
+  input  logic [63:0]  lq_level
+);
+
+  // The gain product is kept as two partial products, x * G[10:6] and
+  // x * G[5:0], so (x * G + 32) >>> 6 is high + ((low + 32) >>> 6) exactly.
+  function automatic logic [15:0] scale(input logic signed [17:0] high, input logic signed [18:0] low);
+    logic signed [19:0] rounded;
+    rounded = 20'(high) + 20'((20'(low) + 20'sd32) >>> 6);
+    if (rounded > 20'sd32767) begin
+      return 16'h7fff;
+    end else if (rounded < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // ===================================================================
+  // LINK CAPTURE
+  // ===================================================================
+
+  logic        link_valid;
+  logic [2:0]  link_slot;
+  logic [11:0] link_i;
+  logic [11:0] link_q;
+  logic        link_ready;                // sw_ready in the cycle of the sample
+
+  // Pins go straight into these registers, which sit beside the west edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_slot <= '0;
+      link_i <= '0;
+      link_q <= '0;
+      link_ready <= 1'b0;
+    end else begin
+      link_valid <= sw_valid;
+      link_slot <= sw_slot;
+      link_i <= sw_i;
+      link_q <= sw_q;
+      link_ready <= sw_ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sw_ready <= 1'b0;
+    end else begin
+      sw_ready <= !hold_ready;
+    end
+  end
+
+  // ===================================================================
+  // GAIN
+  // ===================================================================
+
+  logic        take1;
+  logic [2:0]  slot1;
+  logic [11:0] sample1_i;
+  logic [11:0] sample1_q;
+  logic [10:0] gain1;
+  logic        take2;
+  logic [2:0]  slot2;
+  logic [17:0] high2_i;                   // sample times gain bits 10:6
+  logic [17:0] high2_q;
+  logic [18:0] low2_i;                    // sample times gain bits 5:0
+  logic [18:0] low2_q;
+  logic        gain_clk;
+  logic        product_clk;
+
+  sfb_clock_gate u_cg_gain (
+    .clk         (clk),
+    .enable      (link_valid && link_ready),
+    .test_enable (test_scan_en),
+    .gclk        (gain_clk)
+  );
+
+  sfb_clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      (take1),
+    .test_enable (test_scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take1 <= 1'b0;
+      take2 <= 1'b0;
+    end else begin
+      take1 <= link_valid && link_ready;
+      take2 <= take1;
+    end
+  end
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot1 <= '0;
+      sample1_i <= '0;
+      sample1_q <= '0;
+      gain1 <= '0;
+    end else begin
+      slot1 <= link_slot;
+      sample1_i <= link_i;
+      sample1_q <= link_q;
+      gain1 <= slot_gain[11*link_slot +: 11];
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot2 <= '0;
+      high2_i <= '0;
+      high2_q <= '0;
+      low2_i <= '0;
+      low2_q <= '0;
+    end else begin
+      slot2 <= slot1;
+      high2_i <= $signed(sample1_i) * $signed({1'b0, gain1[10:6]});
+      high2_q <= $signed(sample1_q) * $signed({1'b0, gain1[10:6]});
+      low2_i <= $signed(sample1_i) * $signed({1'b0, gain1[5:0]});
+      low2_q <= $signed(sample1_q) * $signed({1'b0, gain1[5:0]});
+    end
+  end
+
+  // ===================================================================
+  // ACCEPT AND LEAF WRITE
+  // ===================================================================
+
+  logic [87:0] held;                      // credits the switch holds, per slot
+  logic [7:0]  held_nonzero;
+  logic [23:0] sample_count;
+  logic [1:0]  width2;
+  logic [2:0]  base2;
+  logic [2:0]  count2;
+  logic [2:0]  offset2;
+  logic [2:0]  unit2;
+  logic        full2;
+  logic        credit_ok;
+  logic        spend;
+  logic        accept;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      held_nonzero[s] = |held[11*s +: 11];
+    end
+  end
+
+  assign width2 = slot_width[2*slot2 +: 2];
+  assign base2 = slot_base[3*slot2 +: 3];
+  assign count2 = sample_count[3*slot2 +: 3];
+
+  // sample i of the slot goes to unit base + bitrev(i mod width)
+  always_comb begin
+    case (width2)
+      2'd0: offset2 = 3'd0;
+      2'd1: offset2 = {2'b00, count2[0]};
+      2'd2: offset2 = {1'b0, count2[0], count2[1]};
+      default: offset2 = {count2[0], count2[1], count2[2]};
+    endcase
+  end
+
+  assign unit2 = (base2 & (3'b111 << width2)) | offset2;
+  assign full2 = lq_level[8*unit2 + 7];
+  assign credit_ok = held_nonzero[slot2];
+  // A sample that finds its leaf full still spends its credit and its place
+  // in the slot's unit order, so the switch and the block keep the same count.
+  assign spend = take2 && credit_ok;
+  assign accept = spend && !full2;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lq_wr_en[k] = accept && (unit2[2:1] == 2'(k));
+    end
+  end
+
+  assign lq_wr_unit = unit2[0];
+  assign lq_wr_data = {scale(high2_i, low2_i), scale(high2_q, low2_q)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_no_credit <= 1'b0;
+      err_leaf_full <= 1'b0;
+    end else begin
+      err_no_credit <= take2 && !credit_ok;
+      err_leaf_full <= spend && full2;
+    end
+  end
+
+  // ===================================================================
+  // UNIT OWNERS AND DRAINING
+  // ===================================================================
+
+  logic [23:0] owner;
+  logic [7:0]  owner_valid;
+  logic [55:0] quiet_left;                // zero rounds still needed, of 64
+  logic [7:0]  read_in_round;
+  logic [7:0]  pop_now;
+  logic [23:0] cover_slot;
+  logic [7:0]  cover_found;
+  logic        drain_clk;
+
+  // lowest enabled slot whose configuration covers the unit
+  always_comb begin
+    cover_slot = '0;
+    cover_found = '0;
+    for (int u = 0; u < 8; u++) begin
+      for (int s = 7; s >= 0; s--) begin
+        if (slot_enable[s] && (((u[2:0] ^ slot_base[3*s +: 3]) & (3'b111 << slot_width[2*s +: 2])) == 3'd0)) begin
+          cover_slot[3*u +: 3] = 3'(s);
+          cover_found[u] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      drained[u] = (quiet_left[7*u +: 7] == 7'd0) && (lq_level[8*u +: 8] == 8'd0);
+    end
+  end
+
+  // The owner follows the configuration only while the unit is drained, so
+  // the credits of a stopped slot keep going to it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner <= '0;
+      owner_valid <= '0;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        if (drained[u]) begin
+          owner_valid[u] <= cover_found[u];
+          if (cover_found[u]) begin
+            owner[3*u +: 3] <= cover_slot[3*u +: 3];
+          end
+        end
+      end
+    end
+  end
+
+  sfb_clock_gate u_cg_drain (
+    .clk         (clk),
+    .enable      (l1_active && l1_round_end),
+    .test_enable (test_scan_en),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_left <= '0;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        if (read_in_round[u] || pop_now[u]) begin
+          quiet_left[7*u +: 7] <= 7'd64;
+        end else if (quiet_left[7*u +: 7] != 7'd0) begin
+          quiet_left[7*u +: 7] <= quiet_left[7*u +: 7] - 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_in_round <= '0;
+    end else if (l1_active) begin
+      read_in_round <= (l1_round_start ? 8'd0 : read_in_round) | pop_now;
+    end
+  end
+
+  // ===================================================================
+  // LEAF READ DECISION
+  // ===================================================================
+
+  logic [7:0]  nonempty;                  // after this cycle's reads
+  logic [63:0] member;                    // bit 8*s+u: unit u belongs to slot s
+  logic [7:0]  has_member;
+  logic [7:0]  slot_ready;
+  logic [7:0]  unit_owned;
+  logic [7:0]  unit_ready;
+  logic [7:0]  permit_now;
+  logic [7:0]  permit_held;
+  logic [7:0]  permit;
+  logic        round_tick;
+
+  // Occupancy counts a write one cycle before the macro holds it, and the
+  // registered flag adds the cycle that keeps a read behind the write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nonempty <= '0;
+      member <= '0;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        nonempty[u] <= lq_level[8*u +: 8] > {7'd0, pop_now[u]};
+        for (int s = 0; s < 8; s++) begin
+          member[8*s + u] <= owner_valid[u] && (owner[3*u +: 3] == 3'(s));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      has_member[s] = |member[8*s +: 8];
+      slot_ready[s] = slot_enable[s] && has_member[s] && (&(nonempty | ~member[8*s +: 8]));
+    end
+    for (int u = 0; u < 8; u++) begin
+      unit_owned[u] = 1'b0;
+      unit_ready[u] = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        unit_owned[u] = unit_owned[u] | (member[8*s + u] & slot_enable[s]);
+        unit_ready[u] = unit_ready[u] | (member[8*s + u] & slot_ready[s]);
+      end
+      permit_now[u] = unit_owned[u] ? unit_ready[u] : nonempty[u];
+    end
+  end
+
+  // The round's decision is taken once, before its first read, and each unit
+  // is read at most once in the round.
+  assign permit = l1_round_start ? permit_now : permit_held;
+  assign round_tick = l1_active && l1_round_start;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      pop_now[u] = l1_active && l1_read && (l1_unit == 3'(u)) && permit[u];
+    end
+    for (int k = 0; k < 4; k++) begin
+      lq_rd_en[k] = pop_now[2*k] || pop_now[2*k+1];
+    end
+  end
+
+  assign lq_rd_unit = l1_unit[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      permit_held <= '0;
+    end else if (l1_active) begin
+      permit_held <= permit & ~pop_now;
+    end else begin
+      permit_held <= '0;
+    end
+  end
+
+  // ===================================================================
+  // SLOT STATUS
+  // ===================================================================
+
+  logic [7:0] enable_q;
+  logic [7:0] enable_rise;
+  logic       status_clk;
+
+  assign enable_rise = slot_enable & ~enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+    end else begin
+      enable_q <= slot_enable;
+    end
+  end
+
+  sfb_clock_gate u_cg_status (
+    .clk         (clk),
+    .enable      (round_tick || (|enable_rise) || clear_queues),
+    .test_enable (test_scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= '0;
+      underflow <= '0;
+      start_round <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (enable_rise[s]) begin
+          started[s] <= 1'b0;
+          underflow[16*s +: 16] <= '0;
+        end else if (clear_queues) begin
+          started[s] <= 1'b0;
+        end else if (round_tick && slot_enable[s] && has_member[s]) begin
+          if (slot_ready[s]) begin
+            if (!started[s]) begin
+              started[s] <= 1'b1;
+              start_round[16*s +: 16] <= l1_round;
+            end
+          end else if (started[s] && (underflow[16*s +: 16] != 16'hffff)) begin
+            underflow[16*s +: 16] <= underflow[16*s +: 16] + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ===================================================================
+  // CREDITS
+  // ===================================================================
+
+  logic        pop_q;
+  logic [2:0]  pop_unit_q;
+  logic        return_valid;
+  logic [2:0]  return_slot;
+  logic [87:0] grant_left;                // grants still to send, per slot
+  logic [7:0]  grant_nonzero;
+  logic [2:0]  grant_pick;
+  logic [2:0]  grant_next;                // first slot to look at
+  logic [2:0]  grant_start;
+  logic        offer_valid;
+  logic [2:0]  offer_slot;
+  logic        ready_rise;
+  logic        restart_all;
+  logic        grant_send;
+  logic        credit_send;
+  logic [2:0]  credit_slot;
+
+  // returned credits, three registers from the leaf read to the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_q <= 1'b0;
+      pop_unit_q <= '0;
+      return_valid <= 1'b0;
+      return_slot <= '0;
+    end else begin
+      pop_q <= |pop_now;
+      pop_unit_q <= l1_unit;
+      return_valid <= pop_q;
+      return_slot <= owner[3*pop_unit_q +: 3];
+    end
+  end
+
+  assign ready_rise = sw_ready && !link_ready;
+  assign restart_all = ready_rise || clear_queues;
+
+  // Grants go round the slots, so every enabled slot gets its first credit
+  // within a few cycles. The offer for the next cycle is chosen from the
+  // registered counts, leaving out a slot whose last grant goes now.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      grant_nonzero[s] = (|grant_left[11*s +: 11])
+                         && !(grant_send && (offer_slot == 3'(s)) && (grant_left[11*s +: 11] == 11'd1));
+    end
+    grant_start = grant_send ? (offer_slot + 3'd1) : grant_next;
+    grant_pick = '0;
+    for (int k = 7; k >= 0; k--) begin
+      if (grant_nonzero[3'(grant_start + 3'(k))]) begin
+        grant_pick = grant_start + 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_slot <= '0;
+      grant_next <= '0;
+    end else begin
+      offer_valid <= |grant_nonzero;
+      offer_slot <= grant_pick;
+      grant_next <= grant_start;
+    end
+  end
+
+  // No grant leaves in a cycle that reloads the grant counts, so a slot never
+  // gets more than its 128 credits a unit.
+  assign grant_send = !return_valid && offer_valid && slot_enable[offer_slot]
+                      && run && sw_ready && !restart_all && !enable_rise[offer_slot];
+  assign credit_send = return_valid || grant_send;
+  assign credit_slot = return_valid ? return_slot : offer_slot;
+
+  // Synchronous reset, so the credit outputs move only on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sw_credit_valid <= 1'b0;
+      sw_credit_slot <= '0;
+    end else begin
+      sw_credit_valid <= credit_send;
+      sw_credit_slot <= credit_send ? credit_slot : 3'd0;
+    end
+  end
+
+  // A credit is counted as held from the cycle it is on the pins, which is
+  // still two cycles before any sample spent from it can reach the check.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      grant_left <= '0;
+      sample_count <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (enable_rise[s] || restart_all) begin
+          held[11*s +: 11] <= {10'd0, sw_credit_valid && (sw_credit_slot == 3'(s))};
+        end else begin
+          held[11*s +: 11] <= held[11*s +: 11]
+                              + {10'd0, sw_credit_valid && (sw_credit_slot == 3'(s))}
+                              - {10'd0, spend && (slot2 == 3'(s))};
+        end
+
+        if (!slot_enable[s]) begin
+          grant_left[11*s +: 11] <= '0;
+        end else if (enable_rise[s] || restart_all) begin
+          grant_left[11*s +: 11] <= 11'd128 << slot_width[2*s +: 2];
+        end else if (grant_send && (offer_slot == 3'(s))) begin
+          grant_left[11*s +: 11] <= grant_left[11*s +: 11] - 11'd1;
+        end
+
+        if (enable_rise[s] || clear_queues) begin
+          sample_count[3*s +: 3] <= '0;
+        end else if (spend && (slot2 == 3'(s))) begin
+          sample_count[3*s +: 3] <= sample_count[3*s +: 3] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // ===================================================================
+  // ASSERTIONS
+  // ===================================================================
+
+  // A returned credit must reach the pins within 4 cycles of its leaf read.
+  logic [3:0] credit_owed;                // bit k: read k+1 cycles ago, not yet returned
+  logic [3:0] owed_left;
+  logic       credit_returned;
+  logic       credit_paid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_returned <= 1'b0;
+    end else begin
+      credit_returned <= return_valid;
+    end
+  end
+
+  assign credit_paid = sw_credit_valid && credit_returned;
+
+  always_comb begin
+    owed_left = credit_owed;
+    if (credit_paid) begin
+      if (owed_left[3]) begin
+        owed_left[3] = 1'b0;
+      end else if (owed_left[2]) begin
+        owed_left[2] = 1'b0;
+      end else if (owed_left[1]) begin
+        owed_left[1] = 1'b0;
+      end else begin
+        owed_left[0] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_owed <= '0;
+    end else begin
+      credit_owed <= {owed_left[2:0], pop_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!credit_owed[3] || credit_paid);
+      assert (!credit_paid || (|credit_owed));
+      assert ((pop_now & (pop_now - 8'd1)) == 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int u = 0; u < 8; u++) begin
+        assert (!pop_now[u] || (lq_level[8*u +: 8] != 8'd0));
+      end
+    end
+  end
+
+endmodule
