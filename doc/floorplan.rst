@@ -1,0 +1,216 @@
+Baldachin-SFB floorplan
+=======================
+
+The block is one flat level in IHP SG13G2. Its twelve SRAM macros lie in
+four rows with every pin edge facing the logic that uses it, and the logic
+fills two bands between the rows. The scripts in ``flow/scripts`` place the
+macros, pins, grid and scan chains by name, and ``scripts/check_floorplan.tcl``
+holds the placed database to the rules below.
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, long side east-west, sized so that standard
+cells (fill aside) and macros fill 52% of the core. The first estimate is
+0.68 mm² of cells. The macros come from the kit's LEFs:
+
+==================================  ===  ================  ==========
+macro                               n    size (um)         area (um²)
+==================================  ===  ================  ==========
+RM_IHPSG13_2P_256x32_c2_bm_bist     6    702.83 x 136.97   577,597
+RM_IHPSG13_1P_256x16_c2_bm_bist     6    236.80 x 118.78   168,766
+==================================  ===  ================  ==========
+
+That gives (0.68 + 0.746) / 0.52 = 2.742 mm² of core, so a width of
+sqrt(1.5 x 2.742 mm²) = 2,028 um. We round up to whole sites (0.48 um) and
+rows (3.78 um):
+
+========  ==================================  =====================
+          size                                origin
+========  ==================================  =====================
+core      2,030.40 x 1,353.24 um (4230 sites  (15.36, 15.12)
+          by 358 rows), 2.748 mm²
+die       2,061.12 x 1,383.48 um              (0, 0)
+========  ==================================  =====================
+
+The margins put the core origin on the Metal2 and Metal3 track grids. The
+outline is set in one place, ``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in
+``flow/config.mk``, and is fixed at RTL freeze from the measured cell area
+by the same sum.
+
+With the current RTL (HB_TAPS = 15) the placed standard cells, scan flops
+and repair buffers included, take 1.025 mm², so cells and macros fill 64.5%
+of this core. At 52% the same sum asks for 3.41 mm², a core of about 2,260
+by 1,507 um. Until the outline or the cell count moves, the floorplan check
+fails on utilisation and on nothing else.
+
+Macro rows
+----------
+
+Each row is flush with a core edge or centred, with x on the site grid and y
+on a row boundary. R0 puts a macro's pins on its south edge and MX on its
+north edge.
+
+=============  ==========================  ======  ============================
+row            macros, west to east        orient  lower-left corners (um)
+=============  ==========================  ======  ============================
+north strip    u_lq0, u_lq1                R0      (15.36, 1228.50),
+                                                   (758.40, 1228.50)
+middle, upper  u_lq2, u_lq3                MX      (307.20, 680.40),
+                                                   (1050.24, 680.40)
+middle, lower  u_l2q, u_l3q                R0      (307.20, 540.54),
+                                                   (1050.24, 540.54)
+south row      u_sch1a, u_sch1b, u_sch2a   MX      x 15.36, 292.32, 569.28,
+                                                   y 15.12
+south row      u_sch2b, u_sch3a, u_sch3b   MX      x 1254.72, 1531.68,
+                                                   1808.64, y 15.12
+=============  ==========================  ======  ============================
+
+- The north strip faces south into the north band, where ingress, leaf queue
+  access, credits and the level-1 engine sit.
+- The middle strip is two rows back to back. Its upper row faces north to
+  ingress and the level-1 engine, and its lower row faces south to levels 2
+  and 3. It is centred, so 291.8 um stay open at the west end and 292.7 um
+  at the east end (at least 250 um each) for every north-south crossing.
+- The south row faces north into the south band, which holds the sequencer,
+  the level-2 and level-3 engines, the output registers, the register port
+  and the MBIST controller. Its two groups of three leave a 448.6 um opening
+  at the centre of the south edge for the pin window.
+- The bands are 411.1 um (north, y 817.37 to 1228.50) and 406.6 um (south,
+  y 133.90 to 540.54) tall.
+
+The south row needs 6 x 236.8 + 4 x 40 + 250 = 1,831 um and the middle strip
+1,445.9 + 2 x 250 = 1,946 um, both within the 2,030.4 um core. If a smaller
+outline ever breaks either, ``floorplan_rows.tcl`` stops with the shortfall,
+and the plan's fallback (u_sch1a and u_sch1b to the east end of the north
+strip) applies.
+
+Channels and keep-outs
+----------------------
+
+Macros of one row stand 40 um apart (40.16 to 40.21 um after snapping). Their
+pins face the same band, so the gap carries no traffic. Rows are cut 10 um
+north and south of every macro, which leaves the router room to fan out the
+SRAM pins, and 20.5 um east and west, which removes every row from the gaps.
+A hard placement blockage covers each gap and the 2.89 um seam between the
+middle rows.
+
+We first kept rows in the gaps under soft blockages, as the plan had it. With
+Metal5 straps crossing them, pdngen could not tie those short Metal1 rails to
+the grid (PDN-0178, then PDN-0179), so the gaps lost their rows.
+
+Pins
+----
+
+===========================  ======  =======  ===================================
+ports                        edge    layer    placement
+===========================  ======  =======  ===================================
+sw_* (33 pins)               west    Metal3   4.2 um pitch, centred on the north
+                                              band (y 955.92 to 1090.32)
+fmt_* (34 pins)              east    Metal3   4.2 um pitch, centred on the south
+                                              band (y 267.96 to 406.56)
+south group (97 pins)        south   Metal2   2.4 um pitch, x 915.36 to 1145.76,
+                                              inside the 250 um window at W/2
+===========================  ======  =======  ===================================
+
+The south group holds the test_*, reg_*, clock and reset pins. The window
+runs from the test pins at its west end through the register inputs and the
+clocks and resets in its middle to the register outputs at its east end.
+Every pin sits on a routing track and is placed by ``pins.tcl``, so the
+flow's own pin placer leaves them alone.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin by ``scan_replace`` right after the
+floorplan, ahead of the power grid, because on this kit the command crashes
+once the grid exists. After global placement our own stitcher
+(``scan_stitch.tcl``) builds the eight chains from the placed positions:
+
+- The flops are split into eight columns of equal count, west to east. A
+  chain runs up the west half of its column and down the east half, so it
+  starts and ends near the scan pins in the south window. Chain k runs from
+  test_scan_in[k] to test_scan_out[k], and the tie cell that the RTL puts on
+  each scan output is removed.
+- A synchroniser's first stage is always followed by its own second stage,
+  so it feeds no other flop and never ends a chain. The synchroniser flops
+  are found by instance name (``SCAN_SYNC_PATTERNS``), and a pattern that
+  matches nothing stops the flow.
+- Each clock domain forms one run in its chain, so a chain crosses between
+  the core_clk tree and the cfg_clk branch at most twice.
+- Chain lengths may differ by 1%, and the stitcher stops the flow beyond that.
+
+We use our own stitcher rather than ``execute_dft_plan``, because the chains
+must reuse the RTL's scan ports, end on no synchroniser's first stage and
+keep each clock domain together, and the command offers none of these.
+
+Power grid
+----------
+
+Signals route on Metal2 to Metal5, as the platform does (the specification
+allows Metal1). The grid has no ring.
+
+===========  ============  =========================  ==============================
+layer        direction     width, pitch per rail      role
+===========  ============  =========================  ==============================
+Metal1       east-west     0.44 um, every row         cell rails
+Metal5       east-west     0.8 um, 52.92 um           straps over logic, midway
+                                                      between two rails
+Metal5       east-west     2.0 um, 20 um              straps over each macro, placed
+                                                      from its own edge, Via4 to the
+                                                      Metal4 pins
+TopMetal1    north-south   10.0 um, 40 um             straps over the whole die
+TopMetal2    east-west     210 x 10 um taps           supply entry, block pins
+===========  ============  =========================  ==============================
+
+The macro straps cross every group of supply pins in either orientation
+(VDD! in the lower 47 um, VDDARRAY! from 53.4 um up, VSS! full height).
+Metal5 straps wider than 0.8 um left the Metal1 rails within about 8 um of
+them without a via stack to TopMetal1, so the straps over logic stay narrow.
+
+Supply enters only through the TopMetal2 taps, five per rail. With W =
+2,061.12 um the die width, the tap centres are:
+
+=======  ===================================  ===============================
+edge     position                             x (um)
+=======  ===================================  ===============================
+north    W/6, W/2, 5W/6                       343.52, 1030.56, 1717.60
+south    W/4, 3W/4                            515.28, 1545.84
+=======  ===================================  ===============================
+
+At each position the VDD tap lies on the outside (1 um in from the core
+edge) and the VSS tap 5 um further in. A 210 um tap always covers at least
+five TopMetal1 straps of its rail, and every tap reaches five.
+
+IR budget
+---------
+
+The specification allows 24 mV of static drop per rail at 1.25 times peak
+power. The plan's peak is 70 mW, which is 73 mA per rail at 1.25 times. We
+split the drop as follows, with a hand estimate for this grid:
+
+=========================  ========  ==========  ==================================
+part                       budget    estimate    basis
+=========================  ========  ==========  ==================================
+taps and TopMetal1         8 mV      2.9 mV      18 mA into the worst (south) tap,
+                                                 over five 10 um straps to mid-die
+Metal5 and rail spreading  6 mV      3.7 mV      1.7 ohm/sq over up to 410 um
+                                                 from a tapped strap (south edge)
+vias and rails             5 mV      0.1 mV      8 uA per rail crossing
+=========================  ========  ==========  ==================================
+
+The hand estimates assume uniform current over the die. We also ran
+OpenROAD's drop analysis on the placed design at the slow corner, with a
+default input activity of 0.2 and placement parasitics. The taps are the only
+TopMetal2 shapes, so they are its only sources.
+
+=====  ==============  ==============  ================================
+rail   power (PSM)     worst drop      scaled to 87.5 mW (1.25 x 70)
+=====  ==============  ==============  ================================
+VDD    53.5 mW         2.45 mV         4.0 mV
+VSS    53.5 mW         4.63 mV         7.6 mV
+=====  ==============  ==============  ================================
+
+Both are estimates, not sign-off figures. Sign-off's drop analysis at the
+workload's activity gives the figure, and the current density check against
+the LEF limits has not been run.

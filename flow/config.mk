@@ -1,0 +1,100 @@
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = baldachin_sfb
+export DESIGN_NICKNAME  = baldachin_sfb
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+# DESIGN
+# The source list is design.json's, so the flow and sign-off read the same RTL.
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+
+# SDC_SCAN_ENABLE makes func.sdc leave the scan enable free. FUNC_SDC names the
+# file for hooks after the clock tree, where ORFS has unset SDC_FILE.
+export SDC_FILE        = $(FLOW_DIR)/sdc/func.sdc
+export FUNC_SDC        = $(FLOW_DIR)/sdc/func.sdc
+export SDC_SCAN_ENABLE = free
+
+# SRAM MACROS
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export SRAM_MACROS
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS              = slow fast
+
+# RUN
+# The stock metrics stay off: test_mode selects a clock ahead of the port
+# budgets' reference pin, where report_checks -from does not end.
+export NUM_CORES           = 8
+export OR_SEED             = 1
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+# The SRAM wrappers stay whole modules. Flat synthesis otherwise merges their
+# identical BIST collar flops, and one flop then drives the BIST pins of
+# macros across the die (2.8 ns slew at the pins). Slang names each instance's
+# module after its path.
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS     = 1
+QUEUE_WRAPPERS    = $(foreach queue,u_lq0 u_lq1 u_lq2 u_lq3 u_l2q u_l3q,sfb_sram_2p$$baldachin_sfb.$(queue).u_sram)
+SCHEDULE_WRAPPERS = $(foreach table,u_sch1a u_sch1b u_sch2a u_sch2b u_sch3a u_sch3b,sfb_sram_1p$$baldachin_sfb.$(table))
+export SYNTH_KEEP_MODULES = $(QUEUE_WRAPPERS) $(SCHEDULE_WRAPPERS)
+
+# OUTLINE
+# The core is the plan's first estimate, 3:2 with the long side east-west. Its
+# width is a whole number of sites and its height a whole number of rows, and
+# the margins put the core origin on the Metal2 and Metal3 track grids.
+export CORE_WIDTH_UM  = 2030.40
+export CORE_HEIGHT_UM = 1353.24
+export CORE_MARGIN_X  = 15.36
+export CORE_MARGIN_Y  = 15.12
+export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), \
+  $(CORE_MARGIN_X) + $(CORE_WIDTH_UM), $(CORE_MARGIN_Y) + $(CORE_HEIGHT_UM) }')
+export DIE_AREA  := $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH_UM), \
+  2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT_UM) }')
+
+# The floorplan check holds the placed cells and macros to this share of the
+# core, in percent.
+export TARGET_UTILIZATION        = 52
+export UTILIZATION_TOLERANCE_PCT = 3
+
+# FLOORPLAN
+export MACRO_GAP_UM        = 40
+export MACRO_HALO_UM       = 10
+export MIDDLE_END_MIN_UM   = 250
+export SOUTH_WINDOW_UM     = 250
+export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/taps.tcl
+export PDN_TAP_LENGTH_UM   = 210
+export PDN_TAP_HEIGHT_UM   = 10
+export PDN_TAP_MIN_STRAPS  = 3
+
+# SCAN
+export SCAN_CHAINS         = 8
+export SCAN_BALANCE_PCT    = 1
+export SCAN_SYNC_PATTERNS  = u_core_rst.* u_cfg_rst.* *_sync.*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# PLACEMENT
+# Timing-driven global placement stays off, the setting with which scan
+# insertion is known to work on this kit.
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 0
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/grid_check.tcl
