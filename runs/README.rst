@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is in ns at the slow
+corner (hold also at the fast corner), from the stage named, with the
+parasitics that stage has. Cells are placed standard cells with scan flops,
+ties and repair buffers, without fill; area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold slow / fast
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - cells
+     - record
+   * - place-hb15
+     - fe22545
+     - 3_place, before timing repair
+     - -8.13
+     - -2489
+     - -0.670 / -0.272
+     - not run
+     - not run
+     - 1.025
+     - 53,339
+     - :doc:`hb_taps_choice`
+   * - place-hb11
+     - fe22545 with HB_TAPS = 11
+     - 3_place, before timing repair
+     - -7.59
+     - -877
+     - -0.665 / -0.270
+     - not run
+     - not run
+     - 0.886
+     - 45,424
+     - :doc:`hb_taps_choice`
