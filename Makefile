@@ -31,6 +31,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 include flow.mk
+include checks.mk
 
 # CI
 ci:

@@ -12,6 +12,8 @@ contiguous band. It is a flat hard block in IHP SG13G2 at 133 MHz.
    units
    constraints
    floorplan
+   flow
    verification
+   own_checks
    design_review
    integration

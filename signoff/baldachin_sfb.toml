@@ -19,3 +19,38 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and the eight chains stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers pass the pins straight through, so scan controls every reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regport.ack_level"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_addr", "u_regport.held_we", "u_regport.held_wdata", "u_regport.read_hold"]
+reason = "held while the request or acknowledge level that qualifies them is stable; the receiving side loads them on the synchronised edge"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_scan_en", "test_scan_in"]
+reason = "test pins, held at 0 in functional operation"

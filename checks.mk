@@ -1,0 +1,49 @@
+# SETTINGS
+CHECKS_RESULTS := build/flow/results/ihp-sg13g2/baldachin_sfb/base
+CHECKS_WORK    := build/checks
+CHECKS_PLACED  := $(CHECKS_RESULTS)/3_place.odb
+CHECKS_SDC     := flow/sdc/func.sdc
+CHECKS_TREE_DB  = $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+
+# Any of these may be given on the command line
+SCAN_DB   ?=
+SRAM_DB   ?= $(CHECKS_TREE_DB)
+POWER_RUN ?= build/signoff/baldachin_sfb
+
+.PHONY: check-scan check-reset-x check-power-grid check-sram-clock check-own-selftest
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+# On the latest stage from placement on, unless SCAN_DB names one
+check-scan:
+	scripts/scan_flush/run.sh $(CHECKS_WORK)/scan $(SCAN_DB)
+
+# FOUR-STATE RESET
+check-reset-x:
+	scripts/reset_xcheck.sh $(CHECKS_WORK)/reset_x
+
+# STRAP CURRENT AND STATIC DROP
+# Reads a signoff run that included the checks power and ir
+check-power-grid:
+	python3 scripts/check_power_grid.py $(POWER_RUN) --work $(CHECKS_WORK)/power_grid
+
+# SRAM CLOCK ARRIVAL, ONE CORNER A SESSION
+check-sram-clock:
+	@if [ -z "$(SRAM_DB)" ] || [ ! -f "$(SRAM_DB)" ]; then \
+	  echo "SRAM CLOCK FAIL: no database after clock tree synthesis in $(CHECKS_RESULTS)"; exit 1; fi
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_DB=$(SRAM_DB) CHECK_CORNER=$$corner CHECK_SDC=$(CHECKS_SDC) \
+	    timeout 900 openroad -no_init -no_splash -threads 4 -exit scripts/sram_clock_arrival.tcl || status=1; \
+	done; \
+	exit $$status
+
+# BAD INPUTS
+# Each check must reject its own bad case, for the reason that case names.
+check-own-selftest:
+	@status=0; \
+	tests/cases/scan_flush/run.sh $(CHECKS_PLACED) $(CHECKS_WORK)/selftest/scan_flush || status=1; \
+	tests/cases/reset_xcheck/run.sh $(CHECKS_WORK)/selftest/reset_xcheck || status=1; \
+	tests/cases/check_power_grid/run.sh $(CHECKS_WORK)/selftest/check_power_grid || status=1; \
+	tests/cases/sram_clock_arrival/run.sh $(CHECKS_WORK)/selftest/sram_clock_arrival $(CHECKS_PLACED) $(CHECKS_TREE_DB) || status=1; \
+	if [ $$status -eq 0 ]; then echo "own checks: every bad case that ran was rejected"; else echo "own checks: a bad case was not rejected"; fi; \
+	exit $$status

@@ -1,0 +1,160 @@
+Own checks
+==========
+
+Sign-off does not trace scan chains, does not look for unknown outputs after
+reset, compares no strap or via current with the LEF limits and does not
+measure how early the SRAM clocks arrive. Four scripts of our own cover these
+targets. Each is a target of ``checks.mk``, run from the project's root, and
+each fails with a message on a missing input, a line it cannot parse, a crash
+or a time-out. It never reports a pass for a step that did not run.
+
+==================  ===================================  =============================
+target              script                               reads
+==================  ===================================  =============================
+check-scan          ``scripts/scan_flush/run.sh``        a placed or later database
+check-reset-x       ``scripts/reset_xcheck.sh``          the RTL of ``design.json``
+check-power-grid    ``scripts/check_power_grid.py``      a signoff run with the checks
+                                                         power and ir
+check-sram-clock    ``scripts/sram_clock_arrival.tcl``   a database after the clock
+                                                         tree, and ``func.sdc``
+check-own-selftest  ``tests/cases/*/run.sh``             the bad cases below
+==================  ===================================  =============================
+
+Scratch files go to ``build/checks/``.
+
+Scan shift
+----------
+
+We write the netlist of the database with OpenROAD (``write_verilog``) and
+follow each chain from test_scan_in[k] over the SCD pins, through buffers on
+the scan path, to find its length. Icarus then simulates the netlist with the
+kit's cell models and the kit's SRAM models (``FUNCTIONAL``).
+
+- test_mode and test_scan_en are 1 throughout. The reset pins are held low
+  for four shift cycles and released, since in test_mode they reach the
+  flops directly.
+- Chain k shifts a one-hot byte and a one-cold byte that name k, then a
+  13-bit Barker code. No pattern matches another chain's, or its own at
+  another shift, even against flops that reset left at 0.
+- A chain passes when its pattern arrives whole and in order at
+  test_scan_out[k] after exactly its traced length. The lengths must also add
+  up to every scan flop of the netlist.
+
+By default the check takes the latest of ``6_final``, ``5_route``, ``4_cts``
+and ``3_place``, and ``SCAN_DB`` names another.
+
+The kit's models update a flop's Q in the same time step as its clock. A flop
+deeper in the clock tree then samples its neighbour's new value, and the chain
+loses a bit. The script therefore compiles a copy of the models with 100 ps on
+every flop and latch output. On a trial clock tree built in the scratch
+folder, every chain came out 32 to 82 shifts short without that delay and
+correct with it.
+
+Reset with unknown state
+------------------------
+
+Icarus simulates the RTL four-state, with the kit's SRAM models
+(``FUNCTIONAL``) and the kit's models for the clock gate and clock mux cells.
+The link is quiet, no register is written and test_mode is 0.
+
+1. Both resets are asserted at time 0 and held for 32 core_clk cycles.
+2. From the fourth cycle on, once the synchronous reset of the credit outputs
+   has had a clock edge, the outputs are sampled at every falling edge of
+   core_clk.
+3. Both resets are released together, and 1,000 more cycles are sampled.
+
+Every sample of sw_ready, sw_credit_valid, sw_credit_slot, fmt_valid,
+fmt_sof, reg_ack and test_scan_out must be 0 or 1. Icarus runs with
+``-gsupported-assertions``, and any line from the simulation other than the
+testbench's own, such as an ``$error`` of the RTL, fails the check.
+
+Strap current and static drop
+-----------------------------
+
+The script reads ``ir/VDD`` and ``ir/VSS`` (``.current.csv``,
+``.voltage.csv`` and the solver's log) from a signoff run that included the
+checks power and ir, by default ``build/signoff/baldachin_sfb``. The power of
+that run comes from the workload, which we take as the peak, so every current
+and drop is multiplied by 1.25. The strap shapes, vias and cut counts come
+from the run's own ``layout/final.odb``.
+
+- A segment on one layer is compared with 70% of that layer's
+  DCCURRENTDENSITY in the technology LEF, in mA per um. Its width is the
+  narrower side of the widest supply shape that holds both of its ends.
+- A segment between layers belongs to the nearest via of that layer pair,
+  which must lie within 2 um. The solver merges the cuts of one via into a
+  few connections, so the via's current is taken as split evenly over all its
+  cuts and compared with 70% of the cut layer's limit, in mA per cut.
+- The worst static drop of each rail, multiplied by 1.25, must stay under
+  24 mV. It must agree within 2% with the drop in the solver's own report,
+  which guards the parser.
+
+Metal1 segments that leave a rail run in the cells' own supply pins, which
+the solver merges with the rails, and Metal4 segments inside a macro run in
+its pins. Both are counted and left out. A segment that lies on no supply
+shape anywhere else stops the check.
+
+SRAM clock arrival
+------------------
+
+In one OpenROAD session for each corner, the script reads that corner's
+Liberty alone, the database and ``func.sdc``, and estimates parasitics from
+placement. The register mean is ``mean_clock_arrival core_clk``, a procedure
+of sign-off's SDC file that ``func.sdc`` sources. It counts each register's
+active edge midway between early and late and leaves out macros and clock
+gates. Each macro's arrival is
+the latest of its clock pins, taken the same way.
+
+=======  ================================
+corner   least earliness against the mean
+=======  ================================
+slow     0.75 ns
+fast     0.35 ns
+=======  ================================
+
+A database in which core_clk still drives more than one register or macro
+clock pin directly has no tree, and the check stops there.
+``CHECK_EARLY_NS`` overrides the earliness for a test.
+
+Bad cases
+---------
+
+``make check-own-selftest`` passes only if each check rejects its case with
+the line in the case's ``.expect`` file.
+
+===============================  ========================================  ================================
+case                             made by                                   rejected with
+===============================  ========================================  ================================
+scan_flush/tied_scan_input       tying low the SCD pin of the 600th flop   chain 3 pattern never arrives
+                                 of chain 3, in a copy of ``3_place.odb``
+reset_xcheck/lost_reset          removing the reset of reg_ack in a copy   reg_ack is x in reset, cycle 4
+                                 of the RTL
+check_power_grid/over_limit      a small run folder with one Metal5        1.5625 mA/um, over 1.400 mA/um
+                                 segment at 1.0 mA on 0.8 um
+sram_clock_arrival/not_built     ``3_place.odb``, before the clock tree    clock tree is not built
+sram_clock_arrival/              a required earliness of 100 ns at slow,   12 failures at the slow corner
+impossible_earliness             run only once a clock tree database
+                                 exists
+===============================  ========================================  ================================
+
+Results
+-------
+
+=================  =====================  ===============================================
+check              input                  result
+=================  =====================  ===============================================
+check-scan         ``3_place.odb``        pass, 8 chains of 1,270 to 1,271 flops, 10,166
+                                          scan flops, 35 s
+check-reset-x      RTL                    pass, 28 cycles in reset and 1,000 after
+                                          release, about 1 s
+check-power-grid   none                   not run, no routed database yet
+check-sram-clock   none                   not run, no clock tree database yet
+selftest           the cases above        four cases rejected as expected;
+                                          impossible_earliness not run, since no clock
+                                          tree database exists in the flow's results
+=================  =====================  ===============================================
+
+The power grid and SRAM clock scripts have so far run only on scratch data:
+a drop analysis of ``3_place.odb`` at a uniform trial load, and a trial clock
+tree built from it, on which impossible_earliness was also rejected as
+expected. Their first real figures will come with the routed database.

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+set -u
+if [ $# -ne 1 ]; then
+  echo "usage: run.sh WORK_FOLDER"
+  exit 2
+fi
+work=$1
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+mkdir -p "$work"
+
+# ONE STRAP SEGMENT OVER THE LIMIT
+name=over_limit
+python3 "$root/scripts/check_power_grid.py" "$here/$name" --shapes "$here/$name/shapes.tsv" --work "$work/$name" \
+  > "$work/$name.log" 2>&1
+status=$?
+expected=$(cat "$here/$name.expect")
+if [ $status -eq 1 ] && grep -qxF "$expected" "$work/$name.log"; then
+  echo "$name: rejected as expected ($expected)"
+  exit 0
+fi
+echo "$name: exit $status, expected line not found: $expected"
+tail -n 20 "$work/$name.log"
+exit 1
