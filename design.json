@@ -20,24 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sfb_tb",
-    "files": ["tb/sfb_tb.sv"],
+    "files": [
+      "tb/sfb_tb_pkg.sv",
+      "tb/sfb_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_8x1.hex",
+      "tests/cases/model_mixed.hex",
+      "tests/cases/model_wide8.hex",
+      "tests/cases/model_swap.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=wide8",
+      "+test=reconfig",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=quiet",
+      "+test=mbist",
+      "+test=credit",
+      "+test=review",
+      "+test=model"
+    ]
   },
   "spec": "doc/architecture.rst",
   "model": "model/sfb_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

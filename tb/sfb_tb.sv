@@ -1,0 +1,1595 @@
+// Self-checking top-level testbench of Baldachin-SFB.
+`timescale 1ns / 1ps
+
+module sfb_tb;
+
+  import sfb_pkg::*;
+  import sfb_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] ERROR = 8'h02;
+  localparam logic [7:0] FRAME = 8'h03;
+  localparam logic [7:0] DRAINED = 8'h04;
+  localparam logic [7:0] MBIST_FAIL = 8'h05;
+  localparam logic [7:0] SCHED_PTR = 8'h06;
+  localparam logic [7:0] SCHED_DATA = 8'h07;
+  localparam logic [7:0] ROUND = 8'h08;
+  localparam logic [7:0] SLOT_CFG = 8'h10;
+  localparam logic [7:0] SLOT_UNDERFLOW = 8'h18;
+  localparam logic [7:0] SLOT_START = 8'h20;
+
+  localparam logic [31:0] CTRL_RUN = 32'h1;
+  localparam logic [31:0] CTRL_SWAP = 32'h2;
+  localparam logic [31:0] CTRL_MBIST = 32'h4;
+  localparam logic [31:0] ERR_SCHED_REFUSED = 32'h1;
+  localparam logic [31:0] ERR_CTRL_REFUSED = 32'h2;
+  localparam logic [31:0] ERR_NO_CREDIT = 32'h4;
+  localparam logic [31:0] ERR_LEAF_FULL = 32'h8;
+
+  localparam int QUEUE_ENTRIES = 128;        // leaf entries a unit
+  localparam int DRAIN_ROUNDS = 64;
+  localparam int CREDIT_QUIET_CYCLES = 16;   // after the ack that clears run
+  localparam int OUTPUT_QUIET_CYCLES = 64;
+  localparam int FIRST_OUTPUT_CYCLES = 200;  // run ack to the first fmt_valid
+  localparam int READY_RISE_CYCLES = 4;      // core_rst_n release to sw_ready
+  localparam int ACCESS_TIMEOUT = 200;       // cfg_clk cycles
+  localparam int MARCH_CYCLES = 10 * 256;    // March C- operations on 256 words
+
+  // CLOCKS
+  real core_period = 7.518;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #20.0 cfg_clk = ~cfg_clk;
+  end
+
+  // DUT
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic sw_valid = 1'b0;
+  logic [2:0] sw_slot = '0;
+  logic [11:0] sw_i = '0;
+  logic [11:0] sw_q = '0;
+  logic sw_ready;
+  logic sw_credit_valid;
+  logic [2:0] sw_credit_slot;
+  logic fmt_valid;
+  logic fmt_sof;
+  logic [15:0] fmt_i;
+  logic [15:0] fmt_q;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic test_scan_en = 1'b0;
+  logic [7:0] test_scan_in = '0;
+  logic [7:0] test_scan_out;
+
+  baldachin_sfb dut (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .sw_valid        (sw_valid),
+    .sw_slot         (sw_slot),
+    .sw_i            (sw_i),
+    .sw_q            (sw_q),
+    .sw_ready        (sw_ready),
+    .sw_credit_valid (sw_credit_valid),
+    .sw_credit_slot  (sw_credit_slot),
+    .fmt_valid       (fmt_valid),
+    .fmt_sof         (fmt_sof),
+    .fmt_i           (fmt_i),
+    .fmt_q           (fmt_q),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (test_mode),
+    .test_scan_en    (test_scan_en),
+    .test_scan_in    (test_scan_in),
+    .test_scan_out   (test_scan_out)
+  );
+
+  // RESULTS
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL [%0t ns, cycle %0d] %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0t ns, cycle %0d] %s", $realtime, cycle, text);
+  endfunction
+
+  // BENCH VIEW OF THE BLOCK
+  bit run_on = 1'b0;                 // run bit as last written
+  bit run_stopping = 1'b0;           // run cleared, pipeline not yet quiet
+  longint quiet_from = 0;            // cycle from which credits and outputs must be absent
+  longint output_quiet_from = 0;
+  bit mbist_window = 1'b0;           // sw_ready may be low
+  bit slot_enabled[8] = '{default: 1'b0};
+  int slot_width[8] = '{default: 1};
+  int slot_base[8] = '{default: 0};
+  int slot_gain[8] = '{default: 0};
+  sfb_stream slot_stream[8];
+  int frame_len = 8;
+  logic [15:0] table_mem[2][3][256];
+  int active_table = 0;
+
+  // SESSION (one period of the run bit)
+  bit session_open = 1'b0;
+  int session_count = 0;
+  longint session_run_cycle = 0;
+  sfb_model session_model;
+  bit session_compare = 1'b1;
+  int compare_from = 0;
+  logic [31:0] captured[$];
+  bit captured_sof[$];
+  longint captured_cycle[$];
+  bit output_started = 1'b0;
+  longint run_ack_cycle = 0;
+  int compared_total = 0;
+
+  // SWITCH MODEL
+  int pool[8] = '{default: 0};       // credits held
+  int credits_in[8] = '{default: 0}; // credits received since the pool was last zeroed
+  int samples_out[8] = '{default: 0};// samples accepted since the pool was last zeroed
+  int capacity[8] = '{default: 0};   // entries of the slot's units, 0 once zeroed
+  int reserve[8] = '{default: 0};    // credits held back by a throttled switch
+  bit send_on[8] = '{default: 1'b0};
+  int send_left[8] = '{default: -1}; // samples still to send, -1 for no limit
+  int pause_at[8] = '{default: -1};  // samples offered before a pause, -1 for none
+  bit paused[8] = '{default: 1'b0};
+  int offered[8] = '{default: 0};    // samples offered in the current stream
+  int link_map[8] = '{default: -1};  // slot offered in each cycle of a round
+  int garbage = 0;                   // offers without credit: 1 in every idle cycle, 2 while sw_ready is low
+  int garbage_slot = 0;
+  int stray_slot = -1;               // one offer without credit in the next idle cycle
+  bit held_valid = 1'b0;             // what the switch drives this cycle
+  bit held_legal = 1'b0;
+  int held_slot = 0;
+  longint credit_last[8] = '{default: 0};
+  int credit_gap_max[8] = '{default: 0};
+  bit credit_gap_watch = 1'b0;
+  int credit_total = 0;
+
+  // RESET STATE
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit ready_seen = 1'b0;
+
+  // ===================================================================
+  // REGISTER PORT DRIVER
+  // ===================================================================
+
+  // Tasks act 1 ns after a cfg_clk edge, so they read settled outputs and drive
+  // inputs well ahead of the next edge
+  task automatic cfg_edge();
+    @(posedge cfg_clk);
+    #1.0;
+  endtask
+
+  task automatic reg_begin(input bit write, input logic [7:0] address, input logic [31:0] data);
+    cfg_edge();
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    cfg_edge();
+  endtask
+
+  task automatic reg_finish(input logic [7:0] address, output logic [31:0] data);
+    int waited = 0;
+    data = '0;
+    while (reg_ack !== 1'b1) begin
+      cfg_edge();
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the access to 0x%02h", address));
+        $display("BENCH FAIL register port hung");
+        $finish;
+      end
+    end
+    data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      cfg_edge();
+      if (reg_ack === 1'b1 && reg_rdata !== data) begin
+        fail($sformatf("reg_rdata of 0x%02h changed from %08h to %08h while reg_ack was high",
+                       address, data, reg_rdata));
+      end
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail($sformatf("reg_ack stuck high after the access to 0x%02h", address));
+        $display("BENCH FAIL register port hung");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_begin(1'b0, address, '0);
+    reg_finish(address, data);
+  endtask
+
+  // Writes also keep the bench's view of the block up to date
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    if (address == CTRL && data[0] && !run_on) open_session();
+    if (address == CTRL && !data[0] && run_on) run_stopping = 1'b1;
+    reg_begin(1'b1, address, data);
+    reg_finish(address, unused);
+    if (address == CTRL) begin
+      if (data[0]) run_ack_cycle = cycle;
+      if (!data[0] && run_on) begin
+        run_on = 1'b0;
+        quiet_from = cycle + CREDIT_QUIET_CYCLES;
+        output_quiet_from = cycle + OUTPUT_QUIET_CYCLES;
+      end
+    end
+    if (address == FRAME) frame_len = 8 * (data[4:0] + 1);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads %08h, expected %08h (mask %08h)",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic reg_poll(input logic [7:0] address, input logic [31:0] mask,
+                          input logic [31:0] value, input int tries, input string what);
+    logic [31:0] data;
+    for (int k = 0; k < tries; k++) begin
+      reg_read(address, data);
+      if ((data & mask) == value) return;
+    end
+    fail($sformatf("%s: register 0x%02h reads %08h after %0d reads, waiting for %08h under %08h",
+                   what, address, data, tries, value, mask));
+  endtask
+
+  task automatic check_error(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(ERROR, data);
+    if (data[3:0] !== expected[3:0]) begin
+      fail($sformatf("%s: ERROR reads %08h, expected %08h", what, data, expected));
+    end
+    if (data[3:0] != 0) begin
+      reg_write(ERROR, {28'b0, data[3:0]});
+      reg_expect(ERROR, 32'h0, 32'hF, {what, ", after clearing"});
+    end
+  endtask
+
+  // Register protocol on cfg_clk
+  logic previous_ack = 1'b0;
+  logic previous_req = 1'b0;
+  int cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_reset_edges++;
+      if (cfg_reset_edges >= 2 && reg_ack !== 1'b0) fail("reg_ack high during cfg reset");
+    end else begin
+      cfg_reset_edges = 0;
+      if (reg_ack === 1'b1 && previous_ack !== 1'b1 && previous_req !== 1'b1) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1) begin
+        fail("reg_ack fell while the request was held");
+      end
+    end
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && cfg_rst_n) fail("reg_ack is unknown");
+    previous_ack = reg_ack;
+    previous_req = reg_req;
+  end
+
+  // ===================================================================
+  // SESSIONS AND SCOREBOARD
+  // ===================================================================
+
+  function automatic void open_session();
+    session_open = 1'b1;
+    session_count++;
+    session_model = new();
+    session_model.frame_len = frame_len;
+    session_model.add_tables(table_mem[active_table]);
+    session_compare = 1'b1;
+    compare_from = 0;
+    captured.delete();
+    captured_sof.delete();
+    captured_cycle.delete();
+    output_started = 1'b0;
+    session_run_cycle = cycle;
+    run_on = 1'b1;
+    run_stopping = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (slot_enabled[s] && slot_stream[s] != null) session_model.streams.push_back(slot_stream[s]);
+    end
+  endfunction
+
+  function automatic void close_session(string why);
+    logic [31:0] expected[$];
+    int mismatches = 0;
+    int sof_errors = 0;
+    if (!session_open) return;
+    session_open = 1'b0;
+    if (!session_compare) begin
+      note($sformatf("session %0d closed (%s): %0d outputs, not compared", session_count, why,
+                     captured.size()));
+      return;
+    end
+    session_model.run(captured.size(), expected);
+    foreach (session_model.errors[k]) fail($sformatf("model: %s", session_model.errors[k]));
+    for (int n = 0; n < captured.size(); n++) begin
+      bit sof_expected = (n % session_model.frame_len) == 0;
+      if (captured_sof[n] != sof_expected) begin
+        sof_errors++;
+        if (sof_errors <= 4) begin
+          fail($sformatf("session %0d output %0d (cycle %0d): fmt_sof %0d, expected %0d",
+                         session_count, n, captured_cycle[n], captured_sof[n], sof_expected));
+        end
+      end
+      if (n >= compare_from && captured[n] !== expected[n]) begin
+        mismatches++;
+        if (mismatches <= 8) begin
+          fail($sformatf("session %0d output %0d (cycle %0d): fmt %0d,%0d, expected %0d,%0d",
+                         session_count, n, captured_cycle[n], upper16(captured[n]),
+                         lower16(captured[n]), upper16(expected[n]), lower16(expected[n])));
+        end
+      end
+    end
+    compared_total += captured.size() - compare_from;
+    note($sformatf("session %0d closed (%s): %0d outputs, %0d compared from %0d, %0d mismatches, %0d fmt_sof errors",
+                   session_count, why, captured.size(), captured.size() - compare_from,
+                   compare_from, mismatches, sof_errors));
+  endfunction
+
+  // ===================================================================
+  // CORE_CLK MONITOR AND SWITCH
+  // ===================================================================
+
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      ready_seen = 1'b0;
+      if (reset_edges >= 2) begin
+        if (sw_ready !== 1'b0) fail("sw_ready high during core reset");
+        if (sw_credit_valid !== 1'b0) fail("sw_credit_valid high during core reset");
+        if (fmt_valid !== 1'b0) fail("fmt_valid high during core reset");
+      end
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+      monitor_outputs();
+    end
+
+    switch_step();
+  end
+
+  task automatic monitor_outputs();
+    // sw_ready
+    if (sw_ready === 1'b1) ready_seen = 1'b1;
+    if (sw_ready !== 1'b1 && sw_ready !== 1'b0) fail("sw_ready is unknown");
+    if (!mbist_window && sw_ready !== 1'b1) begin
+      if (ready_seen) fail("sw_ready fell outside reset and MBIST");
+      else if (release_edges > READY_RISE_CYCLES) fail("sw_ready did not rise after core reset");
+    end
+
+    // credits
+    if (sw_credit_valid !== 1'b0) begin
+      int s = sw_credit_slot;
+      if (sw_credit_valid !== 1'b1 || $isunknown(sw_credit_slot)) fail("credit port is unknown");
+      else if (sw_ready !== 1'b1) fail($sformatf("credit for slot %0d while sw_ready is low", s));
+      else if (!run_on && !run_stopping && cycle >= quiet_from) begin
+        fail($sformatf("credit for slot %0d while run is 0", s));
+      end else begin
+        credit_total++;
+        pool[s]++;
+        credits_in[s]++;
+        if (credits_in[s] - samples_out[s] > capacity[s]) begin
+          fail($sformatf("slot %0d holds %0d credits against %0d entries", s,
+                         credits_in[s] - samples_out[s], capacity[s]));
+        end
+        if (credit_gap_watch && credit_last[s] > 0 && cycle - credit_last[s] > credit_gap_max[s]) begin
+          credit_gap_max[s] = int'(cycle - credit_last[s]);
+        end
+        credit_last[s] = cycle;
+      end
+    end
+
+    // east port
+    if (fmt_valid !== 1'b1 && fmt_valid !== 1'b0) fail("fmt_valid is unknown");
+    if (fmt_valid === 1'b1) begin
+      if (!session_open) fail("fmt_valid while run is 0");
+      else begin
+        if (!output_started && cycle - session_run_cycle < OUTPUT_OFFSET) begin
+          fail($sformatf("first fmt_valid %0d cycles after run was written", cycle - session_run_cycle));
+        end
+        output_started = 1'b1;
+        captured.push_back({fmt_i, fmt_q});
+        captured_sof.push_back(fmt_sof === 1'b1);
+        captured_cycle.push_back(cycle);
+        if ($isunknown({fmt_i, fmt_q, fmt_sof})) fail("fmt data is unknown");
+      end
+    end else begin
+      if (fmt_sof !== 1'b0) fail("fmt_sof without fmt_valid");
+      if (output_started && run_on && !run_stopping && session_open) fail("fmt_valid fell while run is set");
+      if (session_open && run_on && !output_started && run_ack_cycle > session_run_cycle &&
+          cycle - run_ack_cycle > FIRST_OUTPUT_CYCLES) begin
+        fail("no fmt_valid after run was set");
+        output_started = 1'b1;
+      end
+    end
+    if (session_open && !run_on && cycle >= output_quiet_from) close_session("run cleared");
+  endtask
+
+  task automatic switch_step();
+    int position = int'(cycle % 8);
+    int s;
+
+    // sample taken at this edge
+    if (held_valid && sw_ready === 1'b1 && core_rst_n) begin
+      if (held_legal) begin
+        samples_out[held_slot]++;
+        slot_stream[held_slot].data.push_back({{4{sw_i[11]}}, sw_i, {4{sw_q[11]}}, sw_q});
+      end
+    end
+
+    // pools are zeroed while sw_ready is low
+    if (sw_ready !== 1'b1 || !core_rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        pool[k] = 0;
+        credits_in[k] = 0;
+        samples_out[k] = 0;
+      end
+    end
+
+    // next offer
+    held_valid = 1'b0;
+    held_legal = 1'b0;
+    s = link_map[position];
+    if (s >= 0 && send_on[s] && !paused[s] && send_left[s] != 0 && sw_ready === 1'b1 && core_rst_n &&
+        pool[s] > reserve[s] && slot_stream[s] != null) begin
+      held_valid = 1'b1;
+      held_legal = 1'b1;
+      held_slot = s;
+      pool[s]--;
+      offered[s]++;
+      if (send_left[s] > 0) send_left[s]--;
+      if (pause_at[s] >= 0 && offered[s] == pause_at[s]) paused[s] = 1'b1;
+    end else if (stray_slot >= 0 && sw_ready === 1'b1 && core_rst_n) begin
+      held_valid = 1'b1;
+      held_slot = stray_slot;
+      stray_slot = -1;
+    end else if (garbage == 1 || (garbage == 2 && sw_ready !== 1'b1)) begin
+      held_valid = 1'b1;
+      held_slot = garbage_slot;
+    end
+    sw_valid <= held_valid;
+    sw_slot <= 3'(held_slot);
+    sw_i <= held_valid ? 12'($urandom) : 12'h000;
+    sw_q <= held_valid ? 12'($urandom) : 12'h000;
+  endtask
+
+  // ===================================================================
+  // RESETS
+  // ===================================================================
+
+  // Core reset clears the register file, the table select and the switch's pools
+  always @(negedge core_rst_n) begin
+    close_session("core reset");
+    run_on = 1'b0;
+    run_stopping = 1'b0;
+    mbist_window = 1'b0;
+    active_table = 0;
+    frame_len = 8;
+    for (int s = 0; s < 8; s++) begin
+      slot_enabled[s] = 1'b0;
+      slot_stream[s] = null;
+      capacity[s] = 0;
+      reserve[s] = 0;
+      send_on[s] = 1'b0;
+      paused[s] = 1'b0;
+    end
+  end
+
+  task automatic core_clocks(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_clocks(input int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_clocks(6);
+    cfg_clocks(2);
+    #1.7;
+    cfg_rst_n = 1'b1;
+    #2.9;
+    core_rst_n = 1'b1;
+    cfg_clocks(2);
+  endtask
+
+  // ===================================================================
+  // CONFIGURATION HELPERS
+  // ===================================================================
+
+  task automatic check_reset_values(input bit [7:0] skip_cfg, input string what);
+    reg_expect(CTRL, 32'h0, 32'h7, what);
+    reg_expect(STATUS, 32'h8, 32'hF, what);
+    reg_expect(FRAME, 32'h0, 32'h1F, what);
+    reg_expect(DRAINED, 32'hFF, 32'hFF, what);
+    reg_expect(MBIST_FAIL, 32'h0, 32'hFFF, what);
+    reg_expect(SCHED_PTR, 32'h0, 32'h3FF, what);
+    reg_expect(ROUND, 32'h0, 32'hFFFF, what);
+    for (int s = 0; s < 8; s++) begin
+      if (!skip_cfg[s]) reg_expect(SLOT_CFG + 8'(s), 32'h0, 32'h07FF_003F, what);
+      reg_expect(SLOT_UNDERFLOW + 8'(s), 32'h0, 32'hFFFF, what);
+      reg_expect(SLOT_START + 8'(s), 32'h0, 32'h1_FFFF, what);
+    end
+  endtask
+
+  task automatic set_frame(input int length);
+    reg_write(FRAME, 32'(length / 8 - 1));
+    reg_expect(FRAME, 32'(length / 8 - 1), 32'h1F, "FRAME");
+  endtask
+
+  function automatic void unit_widths_of(input int widths[8], input int bases[8], input bit [7:0] slots,
+                                         output int units[8]);
+    for (int u = 0; u < 8; u++) units[u] = 1;
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      for (int u = bases[s]; u < bases[s] + widths[s]; u++) units[u] = widths[s];
+    end
+  endfunction
+
+  // Writes every entry of the shadow table of each level
+  task automatic load_schedule(input int units[8], input bit shuffle, input int unsigned seed);
+    sfb_schedule schedule = new();
+    int shadow = 1 - active_table;
+    schedule.build(units, frame_len, shuffle, seed);
+    for (int level = 0; level < 3; level++) begin
+      reg_write(SCHED_PTR, 32'((level + 1) << 8));
+      for (int entry = 0; entry < frame_len; entry++) begin
+        reg_write(SCHED_DATA, {16'h0, schedule.words[level][entry]});
+        table_mem[shadow][level][entry] = schedule.words[level][entry];
+      end
+    end
+  endtask
+
+  // A swap while run is 0 takes effect in the next cycle
+  task automatic swap_now();
+    reg_write(CTRL, CTRL_SWAP);
+    active_table = 1 - active_table;
+    reg_expect(CTRL, 32'h0, 32'h7, "CTRL after a swap with run at 0");
+    reg_expect(STATUS, 32'(active_table), 32'h1, "STATUS.active after a swap with run at 0");
+  endtask
+
+  // A swap while run is 1 waits for a frame boundary. The model takes it at the last
+  // boundary before the ROUND read, which lies between the real swap and the read.
+  task automatic swap_running();
+    logic [31:0] data;
+    longint boundary;
+    reg_write(CTRL, CTRL_RUN | CTRL_SWAP);
+    reg_poll(CTRL, 32'h2, 32'h0, 50, "swap while running");
+    reg_read(ROUND, data);
+    active_table = 1 - active_table;
+    boundary = (longint'(data[15:0]) * ROUND_CYCLES / frame_len) * frame_len;
+    if (session_open) begin
+      session_model.swap_t.push_back(boundary);
+      session_model.add_tables(table_mem[active_table]);
+    end
+    reg_expect(STATUS, 32'(active_table), 32'h1, "STATUS.active after a swap while running");
+    reg_expect(CTRL, 32'h1, 32'h7, "CTRL after a swap while running");
+  endtask
+
+  function automatic int slot_cfg_word(input int width, input int base, input int gain, input bit enable);
+    return (gain << 16) | (base << 3) | (log2_width(width) << 1) | int'(enable);
+  endfunction
+
+  function automatic void new_stream(input int s);
+    slot_stream[s] = new(s, slot_width[s], slot_base[s], slot_gain[s]);
+    offered[s] = 0;
+    paused[s] = 1'b0;
+    pause_at[s] = -1;
+    send_left[s] = -1;
+    reserve[s] = 0;
+    credits_in[s] = 0;
+    samples_out[s] = 0;
+    capacity[s] = QUEUE_ENTRIES * slot_width[s];
+    if (session_open) session_model.streams.push_back(slot_stream[s]);
+  endfunction
+
+  task automatic enable_slot(input int s, input int width, input int base, input int gain);
+    if (pool[s] != 0 || credits_in[s] != samples_out[s]) begin
+      fail($sformatf("bench: slot %0d enabled with %0d credits in the switch pool", s, pool[s]));
+    end
+    slot_width[s] = width;
+    slot_base[s] = base;
+    slot_gain[s] = gain;
+    slot_enabled[s] = 1'b1;
+    new_stream(s);
+    reg_write(SLOT_CFG + 8'(s), 32'(slot_cfg_word(width, base, gain, 1'b1)));
+  endtask
+
+  task automatic disable_slot(input int s);
+    reg_write(SLOT_CFG + 8'(s), 32'(slot_cfg_word(slot_width[s], slot_base[s], slot_gain[s], 1'b0)));
+    slot_enabled[s] = 1'b0;
+  endtask
+
+  // The switch empties a stopped slot's pool before the slot is configured again
+  task automatic zero_pool(input int s);
+    pool[s] = 0;
+    credits_in[s] = 0;
+    samples_out[s] = 0;
+    capacity[s] = 0;
+    reserve[s] = 0;
+  endtask
+
+  task automatic start_run();
+    reg_write(CTRL, CTRL_RUN);
+  endtask
+
+  task automatic stop_run();
+    reg_write(CTRL, 32'h0);
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
+  endtask
+
+  // Each sending slot is offered in as many cycles of a round as it has units. Running
+  // slots keep their cycles, and free cycles are taken in buddy order, so a wide slot
+  // always finds an evenly spaced set.
+  task automatic build_link_map();
+    int order1[8] = '{0, 4, 2, 6, 1, 5, 3, 7};
+    int order2[4] = '{0, 2, 1, 3};
+    int order4[2] = '{0, 1};
+    bit placed[8];
+    for (int k = 0; k < 8; k++) begin
+      if (link_map[k] >= 0 && !send_on[link_map[k]]) link_map[k] = -1;
+    end
+    for (int s = 0; s < 8; s++) placed[s] = 1'b0;
+    for (int k = 0; k < 8; k++) if (link_map[k] >= 0) placed[link_map[k]] = 1'b1;
+    for (int width = 8; width >= 1; width /= 2) begin
+      for (int s = 0; s < 8; s++) begin
+        int stride = 8 / width;
+        if (!send_on[s] || placed[s] || slot_width[s] != width) continue;
+        for (int option = 0; option < stride; option++) begin
+          int start = width == 1 ? order1[option] : width == 2 ? order2[option] :
+                      width == 4 ? order4[option] : 0;
+          bit free = 1'b1;
+          for (int k = start; k < 8; k += stride) if (link_map[k] >= 0) free = 1'b0;
+          if (free) begin
+            for (int k = start; k < 8; k += stride) link_map[k] = s;
+            placed[s] = 1'b1;
+            break;
+          end
+        end
+        if (!placed[s]) fail($sformatf("bench: no link cycles for slot %0d", s));
+      end
+    end
+  endtask
+
+  task automatic start_traffic(input bit [7:0] slots);
+    for (int s = 0; s < 8; s++) if (slots[s]) send_on[s] = 1'b1;
+    build_link_map();
+  endtask
+
+  // Stops offering at the next whole round of each slot
+  task automatic stop_traffic(input bit [7:0] slots);
+    for (int s = 0; s < 8; s++) begin
+      if (slots[s] && send_on[s]) send_left[s] = (slot_width[s] - offered[s] % slot_width[s]) % slot_width[s];
+    end
+    for (int k = 0; k < 200; k++) begin
+      bit done = 1'b1;
+      core_clocks(1);
+      for (int s = 0; s < 8; s++) if (slots[s] && send_on[s] && send_left[s] != 0) done = 1'b0;
+      if (done) break;
+    end
+    core_clocks(2);
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      if (send_on[s] && send_left[s] != 0) fail($sformatf("bench: slot %0d did not stop", s));
+      send_on[s] = 1'b0;
+    end
+    build_link_map();
+  endtask
+
+  // Waits for the grants of enabled slots, then checks that no more arrive
+  task automatic wait_pools(input bit [7:0] slots, input int timeout, input string what);
+    bit full;
+    for (int k = 0; k < timeout; k++) begin
+      full = 1'b1;
+      for (int s = 0; s < 8; s++) if (slots[s] && pool[s] < capacity[s]) full = 1'b0;
+      if (full) break;
+      core_clocks(1);
+    end
+    core_clocks(64);
+    for (int s = 0; s < 8; s++) begin
+      if (slots[s] && credits_in[s] - samples_out[s] != capacity[s]) begin
+        fail($sformatf("%s: slot %0d holds %0d credits, expected %0d", what, s,
+                       credits_in[s] - samples_out[s], capacity[s]));
+      end
+    end
+  endtask
+
+  task automatic wait_started(input bit [7:0] slots);
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      reg_poll(SLOT_START + 8'(s), 32'h1_0000, 32'h1_0000, 100, $sformatf("slot %0d start", s));
+      reg_read(SLOT_START + 8'(s), data);
+      slot_stream[s].start_round = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic check_pools_full(input bit [7:0] slots, input string what);
+    for (int s = 0; s < 8; s++) begin
+      if (slots[s] && credits_in[s] - samples_out[s] != capacity[s]) begin
+        fail($sformatf("%s: slot %0d pool holds %0d credits, expected %0d", what, s,
+                       credits_in[s] - samples_out[s], capacity[s]));
+      end
+    end
+  endtask
+
+  // DRAINED of each unit must rise no earlier than 64 rounds after its last read, and
+  // not much later. ROUND is read after DRAINED, so it bounds the rise from above.
+  task automatic check_drain(input bit [7:0] units, input bit [7:0] running, input string what);
+    int last_read[8];
+    int seen[8];
+    int latest = 0;
+    logic [31:0] drained_value;
+    logic [31:0] round_value;
+    for (int u = 0; u < 8; u++) begin
+      last_read[u] = -1;
+      seen[u] = -1;
+    end
+    for (int s = 0; s < 8; s++) begin
+      sfb_stream stream = slot_stream[s];
+      if (stream == null || stream.rounds() == 0) continue;
+      for (int u = stream.base; u < stream.base + stream.width; u++) begin
+        if (units[u] && stream.read_round(stream.rounds() - 1) > last_read[u]) begin
+          last_read[u] = stream.read_round(stream.rounds() - 1);
+        end
+      end
+    end
+    for (int u = 0; u < 8; u++) if (last_read[u] > latest) latest = last_read[u];
+    for (int k = 0; k < 200; k++) begin
+      bit all_seen = 1'b1;
+      reg_read(DRAINED, drained_value);
+      reg_read(ROUND, round_value);
+      if ((drained_value[7:0] & running) != 0) begin
+        fail($sformatf("%s: DRAINED %02h shows a running unit (%02h)", what, drained_value[7:0], running));
+      end
+      for (int u = 0; u < 8; u++) begin
+        if (!units[u] || seen[u] >= 0) continue;
+        if (drained_value[u]) begin
+          seen[u] = int'(round_value[15:0]);
+          if (seen[u] < last_read[u] + DRAIN_ROUNDS) begin
+            fail($sformatf("%s: unit %0d drained by round %0d, last read in round %0d", what, u,
+                           seen[u], last_read[u]));
+          end
+        end else all_seen = 1'b0;
+      end
+      if (all_seen) break;
+      if (int'(round_value[15:0]) > latest + DRAIN_ROUNDS + 40) break;
+    end
+    for (int u = 0; u < 8; u++) begin
+      if (units[u] && seen[u] < 0) fail($sformatf("%s: unit %0d not drained 104 rounds after its last read", what, u));
+    end
+  endtask
+
+  task automatic configure(input int widths[8], input int bases[8], input int gains[8],
+                           input bit [7:0] slots, input int length, input bit shuffle,
+                           input int unsigned seed);
+    int units[8];
+    unit_widths_of(widths, bases, slots, units);
+    set_frame(length);
+    load_schedule(units, shuffle, seed);
+    swap_now();
+    for (int s = 0; s < 8; s++) if (slots[s]) enable_slot(s, widths[s], bases[s], gains[s]);
+  endtask
+
+  task automatic traffic_rounds(input int rounds);
+    core_clocks(rounds * ROUND_CYCLES);
+  endtask
+
+  task automatic begin_traffic(input bit [7:0] slots);
+    wait_pools(slots, 4000, "initial grant");
+    start_traffic(slots);
+    wait_started(slots);
+  endtask
+
+  task automatic drain_and_stop(input bit [7:0] slots, input bit [7:0] units, input string what);
+    check_gaps(slots, {what, ", before stopping"});
+    stop_traffic(slots);
+    reg_poll(DRAINED, 32'(units), 32'(units), 100, {what, ", drain"});
+    core_clocks(16);
+    check_pools_full(slots, {what, ", after draining"});
+  endtask
+
+  // Pauses each slot of the mask a few rounds on, `phase` samples into a round of
+  // that slot, for `rounds` + 8 rounds. The change in SLOT_UNDERFLOW is the gap that
+  // the model puts after the last whole round sent.
+  task automatic forced_gaps(input bit [7:0] slots, input int phase, input int rounds, input string what);
+    logic [31:0] before_value[8];
+    logic [31:0] after_value;
+    int samples[8];
+    int gap;
+    bit waiting;
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      reg_read(SLOT_UNDERFLOW + 8'(s), before_value[s]);
+      samples[s] = (offered[s] / slot_width[s] + 4) * slot_width[s] + phase % slot_width[s];
+      pause_at[s] = samples[s];
+    end
+    for (int k = 0; k < 4000; k++) begin
+      waiting = 1'b0;
+      for (int s = 0; s < 8; s++) if (slots[s] && !paused[s]) waiting = 1'b1;
+      if (!waiting) break;
+      core_clocks(1);
+    end
+    if (waiting) fail($sformatf("%s: a slot never reached its pause", what));
+    traffic_rounds(rounds + 8);
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      paused[s] = 1'b0;
+      pause_at[s] = -1;
+    end
+    traffic_rounds(24);
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      reg_read(SLOT_UNDERFLOW + 8'(s), after_value);
+      gap = int'(after_value[15:0]) - int'(before_value[s][15:0]);
+      if (gap < rounds || gap > rounds + 24) begin
+        fail($sformatf("%s: slot %0d counted %0d underflow rounds for a pause of about %0d rounds",
+                       what, s, gap, rounds + 8));
+      end
+      slot_stream[s].gap_before.push_back(samples[s] / slot_width[s]);
+      slot_stream[s].gap_length.push_back(gap);
+      note($sformatf("%s: slot %0d gap of %0d rounds after %0d reads", what, s, gap, samples[s] / slot_width[s]));
+    end
+  endtask
+
+  // Underflow counts of the slots must not move outside forced gaps
+  task automatic check_gaps(input bit [7:0] slots, input string what);
+    logic [31:0] data;
+    int total;
+    for (int s = 0; s < 8; s++) begin
+      if (!slots[s]) continue;
+      total = 0;
+      foreach (slot_stream[s].gap_length[g]) total += slot_stream[s].gap_length[g];
+      reg_read(SLOT_UNDERFLOW + 8'(s), data);
+      if (int'(data[15:0]) != total) begin
+        fail($sformatf("%s: slot %0d counted %0d underflow rounds, %0d were forced", what, s, data[15:0], total));
+      end
+    end
+  endtask
+
+  // Access whose outcome is refused or ignored, so the bench's view stays as it is
+  task automatic raw_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_begin(1'b1, address, data);
+    reg_finish(address, unused);
+  endtask
+
+  // ===================================================================
+  // TESTS
+  // ===================================================================
+
+  int widths_8x1[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+  int bases_8x1[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int widths_mixed[8] = '{1, 1, 2, 4, 1, 1, 1, 1};
+  int bases_mixed[8] = '{0, 1, 2, 4, 0, 0, 0, 0};
+  int workload_rounds = 1000;
+
+  // Sustained peak workload
+  task automatic test_workload();
+    int gains[8] = '{32, 32, 32, 32, 32, 32, 32, 32};
+    longint window_start;
+    longint window_end;
+    int samples_start;
+    int samples_end;
+    real figure;
+
+    configure(widths_8x1, bases_8x1, gains, 8'hFF, 16, 1'b0, 0);
+    start_run();
+    begin_traffic(8'hFF);
+    traffic_rounds(40);
+
+    window_start = cycle;
+    samples_start = captured.size();
+    traffic_rounds(workload_rounds);
+    window_end = cycle;
+    samples_end = captured.size();
+    figure = real'(samples_end - samples_start) / real'(window_end - window_start);
+    $display("FIGURE samples_per_cycle %0.6f", figure);
+    $display("FIGURE steady_from_ns %0.1f", real'(window_start) * core_period);
+    $display("FIGURE steady_to_ns %0.1f", real'(window_end) * core_period);
+    if (figure < 1.0) fail($sformatf("throughput %0.6f samples per cycle", figure));
+
+    drain_and_stop(8'hFF, 8'hFF, "workload");
+    stop_run();
+    check_error(32'h0, "workload");
+  endtask
+
+  // Widths 1, 1, 2, 4 with a new legal order in every round and saturating gains
+  task automatic test_mixed();
+    int gains[8] = '{64, 300, 700, 40, 0, 0, 0, 0};
+    configure(widths_mixed, bases_mixed, gains, 8'h0F, 24, 1'b1, $urandom);
+    start_run();
+    begin_traffic(8'h0F);
+    traffic_rounds(100);
+    forced_gaps(8'h0F, 1, 5, "mixed");
+    traffic_rounds(150);
+    drain_and_stop(8'h0F, 8'hFF, "mixed");
+    stop_run();
+    check_error(32'h0, "mixed");
+  endtask
+
+  // One eight-unit slot, saturating gain, with an underflow forced inside a round
+  task automatic test_wide8();
+    int widths[8] = '{8, 1, 1, 1, 1, 1, 1, 1};
+    int bases[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int gains[8] = '{1500, 0, 0, 0, 0, 0, 0, 0};
+    configure(widths, bases, gains, 8'h01, 8, 1'b0, 0);
+    start_run();
+    begin_traffic(8'h01);
+    traffic_rounds(20);
+    forced_gaps(8'h01, 3, 12, "wide8, three samples queued");
+    traffic_rounds(40);
+    forced_gaps(8'h01, 6, 4, "wide8, six samples queued");
+    traffic_rounds(100);
+    drain_and_stop(8'h01, 8'hFF, "wide8");
+    stop_run();
+    check_error(32'h0, "wide8");
+  endtask
+
+  // 8x1 to 1,1,2,4 and back while slots 0 and 1 keep running
+  task automatic test_reconfig();
+    int gains[8] = '{64, 64, 48, 80, 64, 90, 64, 30};
+    int units[8];
+    int unsigned seed = $urandom;
+
+    configure(widths_8x1, bases_8x1, gains, 8'hFF, 16, 1'b1, seed);
+    start_run();
+    begin_traffic(8'hFF);
+    traffic_rounds(30);
+    forced_gaps(8'hF0, 0, 3, "reconfig, 8x1");
+    traffic_rounds(20);
+
+    // Slots 2 to 7 stop and drain beside running slots 0 and 1
+    check_gaps(8'hFF, "reconfig, 8x1");
+    stop_traffic(8'hFC);
+    for (int s = 2; s < 8; s++) disable_slot(s);
+    reg_expect(DRAINED, 32'h0, 32'hFF, "reconfig, just stopped");
+    check_drain(8'hFC, 8'h03, "reconfig, 8x1 stopped");
+    check_pools_full(8'hFC, "reconfig, 8x1 stopped");
+    for (int s = 2; s < 8; s++) zero_pool(s);
+
+    unit_widths_of(widths_mixed, bases_mixed, 8'h0F, units);
+    load_schedule(units, 1'b1, seed);
+    swap_running();
+    enable_slot(2, 2, 2, 48);
+    enable_slot(3, 4, 4, 80);
+    begin_traffic(8'h0C);
+    traffic_rounds(80);
+
+    // Slot 2 narrows to unit 2, slot 3 moves to unit 3, slots 4 to 7 are added
+    check_gaps(8'h0F, "reconfig, 1,1,2,4");
+    stop_traffic(8'h0C);
+    disable_slot(2);
+    disable_slot(3);
+    check_drain(8'hFC, 8'h03, "reconfig, 1,1,2,4 stopped");
+    check_pools_full(8'h0C, "reconfig, 1,1,2,4 stopped");
+    zero_pool(2);
+    zero_pool(3);
+
+    unit_widths_of(widths_8x1, bases_8x1, 8'hFF, units);
+    load_schedule(units, 1'b1, seed);
+    swap_running();
+    for (int s = 2; s < 8; s++) enable_slot(s, 1, s, gains[s]);
+    begin_traffic(8'hFC);
+    traffic_rounds(30);
+    forced_gaps(8'h0F, 0, 3, "reconfig, 8x1 again");
+    traffic_rounds(30);
+
+    drain_and_stop(8'hFF, 8'hFF, "reconfig, 8x1 again");
+    stop_run();
+    check_error(32'h0, "reconfig");
+  endtask
+
+  // Core reset alone in traffic and in register accesses
+  task automatic test_core_reset();
+    int widths_a[8] = '{2, 1, 4, 1, 1, 1, 1, 1};
+    int bases_a[8] = '{0, 3, 4, 0, 0, 0, 0, 0};
+    int gains_a[8] = '{64, 100, 50, 0, 0, 0, 0, 0};
+    int widths_b[8] = '{1, 2, 1, 1, 1, 1, 1, 1};
+    int bases_b[8] = '{0, 2, 0, 4, 0, 5, 0, 0};
+    int gains_b[8] = '{64, 80, 0, 120, 0, 64, 0, 0};
+    logic [31:0] data;
+    logic [31:0] written = 32'(slot_cfg_word(1, 7, 99, 1'b0));
+
+    // Unit 2 has no slot
+    configure(widths_a, bases_a, gains_a, 8'h07, 16, 1'b1, $urandom);
+    reg_expect(STATUS, 32'h1, 32'h1, "core_reset, table b active");
+    start_run();
+    begin_traffic(8'h07);
+    traffic_rounds(20);
+    forced_gaps(8'h01, 1, 4, "core_reset, two-unit slot 0");
+    traffic_rounds(20);
+    check_gaps(8'h07, "core_reset, before the reset");
+
+    // A write in flight: done once on the reset register file
+    reg_begin(1'b1, SLOT_CFG + 8'd7, written);
+    #13.1;
+    garbage = 1;
+    garbage_slot = 0;
+    core_rst_n = 1'b0;
+    core_clocks(5);
+    if (reg_ack !== 1'b0) fail("core_reset: reg_ack reached the host while the core was in reset");
+    #2.3;
+    core_rst_n = 1'b1;
+    for (int k = 0; k < 8 && sw_ready !== 1'b1; k++) core_clocks(1);
+    core_clocks(3);
+    garbage = 0;
+    reg_finish(SLOT_CFG + 8'd7, data);
+    reg_expect(SLOT_CFG + 8'd7, written, 32'h07FF_003F, "core_reset, write across the reset");
+    check_error(ERR_NO_CREDIT, "core_reset, samples in the first cycles after release");
+    check_reset_values(8'h80, "core_reset, after the reset in a write");
+    credit_total = 0;
+
+    // A read in flight returns the reset value
+    reg_write(SLOT_CFG + 8'd6, 32'(slot_cfg_word(2, 6, 77, 1'b0)));
+    reg_begin(1'b0, SLOT_CFG + 8'd6, '0);
+    #5.0;
+    core_rst_n = 1'b0;
+    core_clocks(4);
+    #1.1;
+    core_rst_n = 1'b1;
+    reg_finish(SLOT_CFG + 8'd6, data);
+    if (data[26:0] !== 27'h0) fail($sformatf("core_reset: read across the reset returned %08h", data));
+
+    // A request in the first cfg_clk cycle after the release
+    core_rst_n = 1'b0;
+    core_clocks(3);
+    #0.7;
+    core_rst_n = 1'b1;
+    reg_expect(SLOT_CFG + 8'd7, 32'h0, 32'h07FF_003F, "core_reset, access right after release");
+    core_clocks(1000);
+    if (credit_total != 0) fail("core_reset: credits with nothing configured");
+
+    // Table a is active again; reload, swap and run. Units 1, 6 and 7 have no slot.
+    configure(widths_b, bases_b, gains_b, 8'h2B, 16, 1'b1, $urandom);
+    start_run();
+    begin_traffic(8'h2B);
+    traffic_rounds(20);
+    forced_gaps(8'h2B, 0, 3, "core_reset, after reload");
+    traffic_rounds(40);
+    drain_and_stop(8'h2B, 8'hFF, "core_reset, after reload");
+    stop_run();
+    check_error(32'h0, "core_reset");
+  endtask
+
+  // cfg reset alone in traffic and in register accesses; the core and its traffic run on
+  task automatic test_cfg_reset();
+    int gains[8] = '{64, 64, 64, 64, 64, 64, 64, 64};
+    logic [31:0] data;
+
+    configure(widths_8x1, bases_8x1, gains, 8'hFF, 8, 1'b0, 0);
+    reg_write(SCHED_PTR, 32'h100);
+    start_run();
+    begin_traffic(8'hFF);
+    traffic_rounds(20);
+
+    // After the core saw the request: done with the held address and data, never acknowledged
+    reg_begin(1'b1, SCHED_PTR, 32'h2A5);
+    cfg_edge();
+    #4.0;
+    cfg_rst_n = 1'b0;
+    #1.0;
+    reg_req = 1'b0;
+    cfg_clocks(3);
+    #7.0;
+    cfg_rst_n = 1'b1;
+    reg_expect(SCHED_PTR, 32'h2A5, 32'h3FF, "cfg_reset, write the core had seen");
+    traffic_rounds(10);
+
+    // Before the core saw the request: not done
+    cfg_edge();
+    reg_addr = SCHED_PTR;
+    reg_we = 1'b1;
+    reg_wdata = 32'h31C;
+    reg_req = 1'b1;
+    #3.0;
+    cfg_rst_n = 1'b0;
+    #1.0;
+    reg_req = 1'b0;
+    cfg_clocks(2);
+    #11.0;
+    cfg_rst_n = 1'b1;
+    reg_expect(SCHED_PTR, 32'h2A5, 32'h3FF, "cfg_reset, write the core had not seen");
+
+    // Idle cfg reset in traffic, then a write in the first cycle after release
+    traffic_rounds(10);
+    #5.5;
+    cfg_rst_n = 1'b0;
+    cfg_clocks(2);
+    #3.0;
+    cfg_rst_n = 1'b1;
+    reg_write(SCHED_PTR, 32'h1F0);
+    reg_expect(SCHED_PTR, 32'h1F0, 32'h3FF, "cfg_reset, write right after release");
+    reg_read(STATUS, data);
+    if (data[3:0] !== 4'b1001) fail($sformatf("cfg_reset: STATUS reads %08h in traffic", data));
+    traffic_rounds(40);
+
+    drain_and_stop(8'hFF, 8'hFF, "cfg_reset");
+    stop_run();
+    check_error(32'h0, "cfg_reset");
+  endtask
+
+  // Quiet link after reset, register map, and a run with nothing enabled
+  task automatic test_quiet();
+    logic [7:0] unused_addresses[6] = '{8'h09, 8'h0F, 8'h28, 8'h3F, 8'h80, 8'hFF};
+    logic [7:0] read_only[6] = '{STATUS, DRAINED, MBIST_FAIL, ROUND, SLOT_UNDERFLOW + 8'd3, SLOT_START + 8'd5};
+    int units[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    logic [31:0] first_round;
+    logic [31:0] second_round;
+    longint first_cycle;
+
+    core_clocks(1000);
+    if (credit_total != 0 || session_count != 0) fail("quiet: activity after reset");
+    check_reset_values(8'h00, "quiet, reset values");
+
+    // Register map
+    foreach (unused_addresses[k]) begin
+      raw_write(unused_addresses[k], 32'hFFFF_FFFF);
+      reg_expect(unused_addresses[k], 32'h0, 32'hFFFF_FFFF, "quiet, unused address");
+    end
+    foreach (read_only[k]) raw_write(read_only[k], 32'hFFFF_FFFF);
+    check_reset_values(8'h00, "quiet, after writes to read-only registers");
+    for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'(slot_cfg_word(1 << (s % 4), s, 1 << s | s, 1'b0)));
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(SLOT_CFG + 8'(s), 32'(slot_cfg_word(1 << (s % 4), s, 1 << s | s, 1'b0)), 32'h07FF_003F,
+                 "quiet, SLOT_CFG");
+    end
+    raw_write(SLOT_CFG + 8'd5, 32'hFFFF_FFFE);
+    reg_expect(SLOT_CFG + 8'd5, 32'h07FF_003E, 32'h07FF_003F, "quiet, SLOT_CFG all fields");
+    for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'h0);
+    reg_write(FRAME, 32'hFFFF_FFFF);
+    reg_expect(FRAME, 32'h1F, 32'h1F, "quiet, FRAME");
+    reg_write(SCHED_PTR, 32'h3FF);
+    reg_expect(SCHED_PTR, 32'h3FF, 32'h3FF, "quiet, SCHED_PTR");
+    reg_write(SCHED_PTR, 32'h1FE);
+    reg_write(SCHED_DATA, 32'h0000_8000);
+    reg_write(SCHED_DATA, 32'h0000_8800);
+    reg_write(SCHED_DATA, 32'h0000_9000);
+    reg_expect(SCHED_PTR, 32'h101, 32'h3FF, "quiet, SCHED_PTR after three writes from entry 254");
+    reg_expect(SCHED_DATA, 32'h0, 32'hFFFF_FFFF, "quiet, SCHED_DATA reads 0");
+    reg_expect(ERROR, 32'h0, 32'hF, "quiet, ERROR");
+
+    // A sample with no credit is dropped and flagged; ERROR clears only on a written 1
+    stray_slot = 3;
+    core_clocks(4);
+    reg_expect(ERROR, ERR_NO_CREDIT, 32'hF, "quiet, sample without credit");
+    raw_write(ERROR, 32'h0);
+    reg_expect(ERROR, ERR_NO_CREDIT, 32'hF, "quiet, ERROR after writing 0");
+    raw_write(ERROR, ERR_NO_CREDIT);
+    reg_expect(ERROR, 32'h0, 32'hF, "quiet, ERROR after writing 1");
+
+    // Run with nothing enabled: zeros, no credits
+    set_frame(16);
+    load_schedule(units, 1'b0, 0);
+    swap_now();
+    start_run();
+    reg_read(ROUND, first_round);
+    first_cycle = cycle;
+    core_clocks(400);
+    reg_read(ROUND, second_round);
+    if (int'(second_round[15:0] - first_round[15:0]) < int'((cycle - first_cycle) / 8) - 8 ||
+        int'(second_round[15:0] - first_round[15:0]) > int'((cycle - first_cycle) / 8) + 8) begin
+      fail($sformatf("quiet: ROUND moved from %0d to %0d in %0d cycles", first_round[15:0],
+                     second_round[15:0], cycle - first_cycle));
+    end
+    raw_write(FRAME, 32'h3);
+    reg_expect(FRAME, 32'h1, 32'h1F, "quiet, FRAME written while running");
+    check_error(ERR_CTRL_REFUSED, "quiet, FRAME written while running");
+    reg_expect(DRAINED, 32'hFF, 32'hFF, "quiet, running with nothing enabled");
+    core_clocks(1000);
+    stop_run();
+    if (credit_total != 0) fail("quiet: credits with nothing enabled");
+    check_error(32'h0, "quiet");
+
+    // Test mode: the reset pins bypass the synchronisers and the cfg_clk domain runs
+    // on core_clk, which the four-phase handshake does not notice
+    test_mode = 1'b1;
+    core_clocks(8);
+    reg_write(SCHED_PTR, 32'h2C3);
+    reg_expect(SCHED_PTR, 32'h2C3, 32'h3FF, "quiet, register access in test mode");
+    #1.3;
+    core_rst_n = 1'b0;
+    core_clocks(3);
+    #2.2;
+    core_rst_n = 1'b1;
+    core_clocks(READY_RISE_CYCLES + 2);
+    reg_expect(STATUS, 32'h8, 32'hF, "quiet, core reset in test mode");
+    test_mode = 1'b0;
+    reset_all();
+    check_reset_values(8'h00, "quiet, reset values after test mode");
+  endtask
+
+  task automatic run_mbist(input string what);
+    logic [31:0] data;
+    longint started;
+    mbist_window = 1'b1;
+    garbage = 2;
+    garbage_slot = 1;
+    raw_write(CTRL, CTRL_MBIST);
+    started = cycle;
+    reg_expect(CTRL, CTRL_MBIST, 32'h7, {what, ", CTRL while busy"});
+    reg_expect(STATUS, 32'h0, 32'h8, {what, ", STATUS.sw_ready while busy"});
+    if (sw_ready !== 1'b0) fail($sformatf("%s: sw_ready high while MBIST is busy", what));
+
+    // Requests that meet a busy MBIST
+    raw_write(SCHED_DATA, 32'h0000_8000);
+    raw_write(CTRL, CTRL_RUN);
+    raw_write(CTRL, CTRL_MBIST);
+    reg_expect(CTRL, CTRL_MBIST, 32'h7, {what, ", run refused while busy"});
+    check_error(ERR_SCHED_REFUSED | ERR_CTRL_REFUSED, {what, ", requests while busy"});
+
+    // A sample taken as sw_ready rises would be a real one, so the stray offers stop here
+    garbage = 0;
+    reg_poll(CTRL, 32'h4, 32'h0, 400, {what, ", MBIST end"});
+    note($sformatf("%s: MBIST busy for about %0d cycles", what, cycle - started));
+    if (cycle - started < MARCH_CYCLES) begin
+      fail($sformatf("%s: MBIST ended after %0d cycles, March C- needs %0d", what, cycle - started, MARCH_CYCLES));
+    end
+    reg_read(STATUS, data);
+    if (data[3:1] !== 3'b111) fail($sformatf("%s: STATUS reads %08h after MBIST, expected done, pass and sw_ready", what, data));
+    reg_read(MBIST_FAIL, data);
+    if (data[11:0] !== 12'h0) fail($sformatf("%s: MBIST_FAIL reads %03h", what, data[11:0]));
+    garbage = 0;
+    mbist_window = 1'b0;
+  endtask
+
+  // MBIST on all macros; refused in traffic; after traffic has filled the leaf queues
+  task automatic test_mbist();
+    int gains[8] = '{64, 64, 64, 64, 64, 64, 64, 64};
+    int units[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+    logic [31:0] data;
+
+    reg_expect(STATUS, 32'h8, 32'hF, "mbist, before");
+    run_mbist("mbist after reset");
+    check_error(32'h0, "mbist after reset");
+
+    // Refused in traffic
+    configure(widths_8x1, bases_8x1, gains, 8'hFF, 8, 1'b0, 0);
+    start_run();
+    begin_traffic(8'hFF);
+    traffic_rounds(30);
+    raw_write(CTRL, CTRL_RUN | CTRL_MBIST);
+    reg_expect(CTRL, CTRL_RUN, 32'h7, "mbist, start refused in traffic");
+    reg_expect(STATUS, 32'hE, 32'hE, "mbist, STATUS after a refused start");
+    check_error(ERR_CTRL_REFUSED, "mbist, start refused in traffic");
+    traffic_rounds(60);
+    check_gaps(8'hFF, "mbist, traffic after the refused start");
+
+    // Run cleared in traffic; the switch spends its credits into the stopped queues
+    stop_run();
+    for (int k = 0; k < 1400; k++) begin
+      bit spent = 1'b1;
+      for (int s = 0; s < 8; s++) if (pool[s] != 0) spent = 1'b0;
+      if (spent) break;
+      core_clocks(1);
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (pool[s] != 0) fail($sformatf("mbist: slot %0d still holds %0d credits with run at 0", s, pool[s]));
+      send_on[s] = 1'b0;
+    end
+    build_link_map();
+    run_mbist("mbist after traffic");
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(SLOT_START + 8'(s), 32'h0, 32'h1_0000, "mbist, started flags cleared");
+    end
+    for (int s = 0; s < 8; s++) new_stream(s);
+
+    // Filter state is not cleared by MBIST, so the first 64 rounds are not compared
+    load_schedule(units, 1'b0, 0);
+    swap_now();
+    start_run();
+    compare_from = DRAIN_ROUNDS * ROUND_CYCLES;
+    begin_traffic(8'hFF);
+    traffic_rounds(60);
+    drain_and_stop(8'hFF, 8'hFF, "mbist, traffic after MBIST");
+    stop_run();
+    check_error(32'h0, "mbist");
+  endtask
+
+  // Credit rules: grants on enable, bounded round trip, narrowing, errors
+  task automatic test_credit();
+    int widths[8] = '{2, 2, 4, 1, 1, 1, 1, 1};
+    int bases[8] = '{0, 2, 4, 0, 0, 0, 0, 0};
+    int gains[8] = '{64, 100, 50, 64, 64, 64, 64, 64};
+    int units[8];
+    logic [31:0] data;
+
+    // No credits while run is 0; a sample with none is dropped
+    configure(widths, bases, gains, 8'h07, 8, 1'b0, 0);
+    core_clocks(300);
+    if (credit_total != 0) fail("credit: credits while run is 0");
+    stray_slot = 0;
+    core_clocks(4);
+    check_error(ERR_NO_CREDIT, "credit, sample without credit");
+
+    // A switch that uses only four credits a unit still keeps up
+    start_run();
+    wait_pools(8'h07, 4000, "credit, grant on enable");
+    for (int s = 0; s < 3; s++) reserve[s] = capacity[s] - 4 * slot_width[s];
+    start_traffic(8'h07);
+    wait_started(8'h07);
+    traffic_rounds(20);
+    for (int s = 0; s < 8; s++) credit_gap_max[s] = 0;
+    credit_gap_watch = 1'b1;
+    traffic_rounds(150);
+    credit_gap_watch = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      note($sformatf("credit: slot %0d longest gap between credits %0d cycles", s, credit_gap_max[s]));
+      if (credit_gap_max[s] > ROUND_CYCLES + 4) begin
+        fail($sformatf("credit: slot %0d went %0d cycles without a credit at full rate", s, credit_gap_max[s]));
+      end
+    end
+    check_gaps(8'h07, "credit, four credits a unit");
+    stop_traffic(8'h07);
+    reg_poll(DRAINED, 32'hFF, 32'hFF, 100, "credit, drain");
+    core_clocks(16);
+    check_pools_full(8'h07, "credit, after draining");
+
+    // Two-unit slot 0 narrows to unit 0 and slot 1 is added on unit 1 without a reset
+    for (int s = 0; s < 3; s++) begin
+      disable_slot(s);
+      zero_pool(s);
+    end
+    unit_widths_of(widths_8x1, bases_8x1, 8'hFF, units);
+    load_schedule(units, 1'b0, 0);
+    swap_running();
+    for (int s = 0; s < 8; s++) enable_slot(s, 1, s, gains[s]);
+    begin_traffic(8'hFF);
+    traffic_rounds(60);
+    drain_and_stop(8'hFF, 8'hFF, "credit, 8x1 after narrowing");
+    stop_run();
+    check_error(32'h0, "credit, narrowing");
+
+    // Slot 0 refilled to 128 entries while stopped, then enabled again before it
+    // drained: the new grant overfills unit 0
+    send_on[0] = 1'b1;
+    build_link_map();
+    for (int k = 0; k < 8; k++) link_map[k] = 0;
+    for (int k = 0; k < 2000 && pool[0] > 0; k++) core_clocks(1);
+    send_on[0] = 1'b0;
+    core_clocks(8);
+    reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled");
+    disable_slot(0);
+    zero_pool(0);
+    enable_slot(0, 1, 0, 64);
+    reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled and its slot enabled again");
+    send_on[0] = 1'b1;
+    for (int k = 0; k < 8; k++) link_map[k] = 0;
+    start_run();
+    session_compare = 1'b0;
+    core_clocks(600);
+    send_on[0] = 1'b0;
+    note($sformatf("credit: slot 0 received %0d credits and sent %0d samples after it was enabled again",
+                   credits_in[0], samples_out[0]));
+    reg_read(ERROR, data);
+    if (data[3:0] !== ERR_LEAF_FULL) fail($sformatf("credit: ERROR reads %08h, expected leaf_full alone", data));
+    stop_run();
+  endtask
+
+  // Second review: forced underflow on wide slots, several legal orders, a lone
+  // two-unit slot draining, and a shadow write while a swap is pending
+  task automatic test_review();
+    int gains[8] = '{64, 64, 100, 80, 0, 0, 0, 0};
+    int units[8];
+    int unsigned seed = $urandom;
+    logic [31:0] data;
+
+    configure(widths_mixed, bases_mixed, gains, 8'h0F, 256, 1'b1, seed);
+    start_run();
+    begin_traffic(8'h0F);
+    traffic_rounds(10);
+    forced_gaps(8'h0A, 2, 6, "review, four-unit slot two samples in");
+    forced_gaps(8'h04, 1, 9, "review, two-unit slot one sample in");
+    forced_gaps(8'h08, 3, 2, "review, four-unit slot three samples in");
+    traffic_rounds(20);
+    check_gaps(8'h0F, "review, after the gaps");
+
+    // Slot 1 stops beside running slot 0, drains, and is enabled again
+    stop_traffic(8'h02);
+    disable_slot(1);
+    check_drain(8'h02, 8'hFD, "review, slot 1 beside slot 0");
+    check_pools_full(8'h02, "review, slot 1 stopped");
+    zero_pool(1);
+    enable_slot(1, 1, 1, 90);
+    begin_traffic(8'h02);
+    traffic_rounds(20);
+    check_gaps(8'h0F, "review, slot 1 enabled again");
+
+    // Identical shadow, then a swap request and a shadow write while it is pending
+    unit_widths_of(widths_mixed, bases_mixed, 8'h0F, units);
+    load_schedule(units, 1'b1, seed);
+    reg_write(SCHED_PTR, 32'h205);
+    for (int k = 0; k < 40; k++) begin
+      reg_read(ROUND, data);
+      if (data[4:0] <= 5'd8) break;
+      core_clocks(8 * (32 - data[4:0]));
+    end
+    raw_write(CTRL, CTRL_RUN | CTRL_SWAP);
+    raw_write(SCHED_DATA, 32'h0000_FFFF);
+    check_error(ERR_SCHED_REFUSED, "review, shadow write while a swap is pending");
+    reg_poll(CTRL, 32'h2, 32'h0, 50, "review, pending swap");
+    reg_read(ROUND, data);
+    active_table = 1 - active_table;
+    session_model.swap_t.push_back((longint'(data[15:0]) * ROUND_CYCLES / frame_len) * frame_len);
+    session_model.add_tables(table_mem[active_table]);
+    traffic_rounds(20);
+
+    // Slots 0, 1 and 2 stop, so two-unit slot 2 has no running neighbour. Slot 3
+    // meanwhile takes every link cycle and builds a backlog, and is then stopped
+    // with it queued, which its units drain with no enabled owner.
+    stop_traffic(8'h07);
+    for (int s = 0; s < 3; s++) disable_slot(s);
+    for (int k = 0; k < 8; k++) link_map[k] = 3;
+    check_drain(8'h0F, 8'hF0, "review, lone two-unit slot");
+    check_pools_full(8'h07, "review, stopped slots");
+    stop_traffic(8'h08);
+    disable_slot(3);
+    note($sformatf("review: slot 3 stopped with %0d rounds queued",
+                   slot_stream[3].rounds() - (cycle - session_run_cycle) / ROUND_CYCLES +
+                   slot_stream[3].start_round));
+    check_drain(8'hF0, 8'h00, "review, backlog drained with no owner");
+    check_pools_full(8'h08, "review, after the backlog");
+    stop_run();
+    check_error(32'h0, "review");
+  endtask
+
+  // The scoreboard against the model's vectors
+  logic [31:0] vector[VECTOR_WORDS];
+
+  task automatic test_model();
+    string files[4] = '{"tests/cases/model_8x1.hex", "tests/cases/model_mixed.hex",
+                        "tests/cases/model_wide8.hex", "tests/cases/model_swap.hex"};
+    foreach (files[f]) begin
+      sfb_model model = new();
+      logic [31:0] expected[$];
+      int outputs;
+      int mismatches = 0;
+      int table_errors = 0;
+      sfb_schedule schedule = new();
+      int units[8];
+
+      for (int k = 0; k < VECTOR_WORDS; k++) vector[k] = 32'hDEAD_BEEF;
+      $readmemh(files[f], vector);
+      if (vector[0] !== FORMAT_TAG) begin
+        fail($sformatf("model: %s is missing or not a vector file", files[f]));
+        continue;
+      end
+      if (vector[1] != HB_TAPS) begin
+        fail($sformatf("model: %s was made for HB_TAPS %0d, the package has %0d", files[f], vector[1], HB_TAPS));
+        continue;
+      end
+      model.frame_len = int'(vector[2]);
+      outputs = int'(vector[3]);
+      for (int set = 0; set < (vector[5] == NO_SWAP ? 1 : 2); set++) begin
+        for (int k = 0; k < 768; k++) model.tables.push_back(vector[(set == 0 ? TABLE_BASE_A : TABLE_BASE_B) + k][15:0]);
+      end
+      if (vector[5] != NO_SWAP) model.swap_t.push_back(longint'(vector[5]));
+      for (int number = 0; number < int'(vector[4]); number++) begin
+        int word = STREAM_BASE + STREAM_WORDS * number;
+        sfb_stream stream = new(number, int'(vector[word]), int'(vector[word + 1]), int'(vector[word + 2]));
+        stream.start_round = int'(vector[word + 3]);
+        for (int k = 0; k < int'(vector[word + 5]); k++) begin
+          stream.data.push_back(vector[int'(vector[6]) + int'(vector[word + 4]) + k]);
+        end
+        if (vector[word + 7] != 0) begin
+          stream.gap_before.push_back(int'(vector[word + 6]));
+          stream.gap_length.push_back(int'(vector[word + 7]));
+        end
+        model.streams.push_back(stream);
+      end
+
+      model.run(outputs, expected);
+      foreach (model.errors[k]) fail($sformatf("model: %s: %s", files[f], model.errors[k]));
+      for (int n = 0; n < outputs; n++) begin
+        logic [31:0] reference = vector[int'(vector[7]) + n];
+        if (expected[n] !== reference) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("model: %s output %0d: scoreboard %0d,%0d, model %0d,%0d", files[f], n,
+                           upper16(expected[n]), lower16(expected[n]), upper16(reference), lower16(reference)));
+          end
+        end
+      end
+
+      // The bench's own builder gives the model's unshuffled tables
+      if (f == 0 || f == 2) begin
+        for (int u = 0; u < 8; u++) units[u] = f == 0 ? 1 : 8;
+        schedule.build(units, model.frame_len, 1'b0, 0);
+        for (int level = 0; level < 3; level++) begin
+          for (int entry = 0; entry < model.frame_len; entry++) begin
+            if (schedule.words[level][entry] !== model.table_word(0, level, entry)) table_errors++;
+          end
+        end
+        if (table_errors != 0) fail($sformatf("model: %s: %0d schedule words differ from the bench's builder", files[f], table_errors));
+      end
+      compared_total += outputs;
+      note($sformatf("model: %s, %0d outputs, %0d mismatches", files[f], outputs, mismatches));
+    end
+    check_reset_values(8'h00, "model, reset values");
+  endtask
+
+  // ===================================================================
+  // MAIN
+  // ===================================================================
+
+  real watchdog_ns = 4.0e6;
+
+  initial begin
+    $timeformat(-9, 1, "", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("rounds=%d", workload_rounds));
+    reset_all();
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "wide8": test_wide8();
+      "reconfig": test_reconfig();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "quiet": test_quiet();
+      "mbist": test_mbist();
+      "credit": test_credit();
+      "review": test_review();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    close_session("end of test");
+    note($sformatf("%0d outputs compared, %0d credits seen", compared_total, credit_total));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
