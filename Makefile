@@ -36,3 +36,17 @@ include checks.mk
 # CI
 ci:
 	bash scripts/ci.sh
+
+# LAYOUT PICTURE
+# runs/layout.png is made by this target from the placed database
+LAYOUT_DB ?= build/flow/results/ihp-sg13g2/baldachin_sfb/base/3_place.odb
+layout-png:
+	mkdir -p build/picture
+	echo "read_db $(LAYOUT_DB)" > build/picture/write_def.tcl
+	echo "write_def build/picture/layout.def" >> build/picture/write_def.tcl
+	openroad -no_init -no_splash -exit build/picture/write_def.tcl
+	LAYOUT_DEF=build/picture/layout.def LAYOUT_PNG=runs/layout.png \
+	  LAYOUT_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef" \
+	  klayout -zz -r scripts/layout_png.py

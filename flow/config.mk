@@ -49,11 +49,13 @@ SCHEDULE_WRAPPERS = $(foreach table,u_sch1a u_sch1b u_sch2a u_sch2b u_sch3a u_sc
 export SYNTH_KEEP_MODULES = $(QUEUE_WRAPPERS) $(SCHEDULE_WRAPPERS)
 
 # OUTLINE
-# The core is the plan's first estimate, 3:2 with the long side east-west. Its
-# width is a whole number of sites and its height a whole number of rows, and
-# the margins put the core origin on the Metal2 and Metal3 track grids.
-export CORE_WIDTH_UM  = 2030.40
-export CORE_HEIGHT_UM = 1353.24
+# The core is 3:2 with the long side east-west, sized for 52% from the placed
+# area at HB_TAPS = 11 (0.886 mm2 of cells and 0.746 mm2 of macros, run
+# place-hb11). It is derived again at RTL freeze. Its width is a whole number
+# of sites and its height a whole number of rows, and the margins put the core
+# origin on the Metal2 and Metal3 track grids.
+export CORE_WIDTH_UM  = 2169.60
+export CORE_HEIGHT_UM = 1447.74
 export CORE_MARGIN_X  = 15.36
 export CORE_MARGIN_Y  = 15.12
 export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), \
@@ -98,3 +100,39 @@ export GPL_TIMING_DRIVEN      = 0
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/grid_check.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too, so clusters stay at 8
+# sinks and long branches are buffered every 100 um. The SRAM clock pins get
+# a branch of their own from the clock port once the register tree is built
+# (cts_sram_split.tcl, cts_sram_branch.tcl), with one buffer per macro just
+# beyond the 10 um halo and one per macro row.
+export CTS_CLUSTER_SIZE            = 8
+export CTS_BUF_DISTANCE            = 100
+export SRAM_CLOCK_SPINE_CELL       = sg13g2_buf_16
+export SRAM_CLOCK_LOCAL_CELL       = sg13g2_buf_8
+export SRAM_CLOCK_LOCAL_OFFSET_UM  = 15
+export SRAM_CLOCK_ROOT_INSET_UM    = 20
+export CLOCK_MAX_WIRE_UM           = 300
+export PRE_CTS_TCL                 = $(FLOW_DIR)/scripts/cts_sram_split.tcl
+export POST_CTS_TCL                = $(FLOW_DIR)/scripts/cts_repair.tcl
+
+# The stock repair after the tree would still count the port budgets from
+# the ideal clock, so it is skipped and cts_repair.tcl repairs both corners
+# after the func SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# GLOBAL ROUTE
+# The layer adjustments come with the floorplan (fastroute.tcl) and stay in
+# the database. global_route stops on any overflow. Antennas are repaired by
+# route_antennas.tcl in place of the stock pass, which has no ratio margin.
+export SKIP_ANTENNA_REPAIR         = 1
+export ANTENNA_REPAIR_ITERATIONS   = 5
+export ANTENNA_RATIO_MARGIN_PCT    = 30
+export POST_GLOBAL_ROUTE_TCL       = $(FLOW_DIR)/scripts/route_antennas.tcl
+
+# DETAILED ROUTE AND FILL
+# Plain fill cells only. The kit's decap cells break M1.b beside routed
+# wires, and fill cells carry nothing but the rails.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

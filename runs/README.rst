@@ -42,3 +42,14 @@ ties and repair buffers, without fill; area is standard-cell area.
      - 0.886
      - 45,424
      - :doc:`hb_taps_choice`
+   * - place-outline52
+     - see record
+     - 3_place, before timing repair
+     - -8.54
+     - -1031
+     - -0.671 / -0.272
+     - not run
+     - not run
+     - 0.886
+     - 45,442
+     - :doc:`outline_52`

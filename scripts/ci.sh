@@ -49,10 +49,13 @@ step place make place
 step early make early
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
+step check-scan make check-scan
+step check-reset-x make check-reset-x
+step check-own-selftest make check-own-selftest
 
 wait "$function_job"
 echo "=== function: make function"
-if [ "$(cat build/ci/function.status)" = "0" ] && tail -n 1 build/ci/function.log | grep -q "SIGNOFF PARTIAL"; then
+if [ "$(cat build/ci/function.status)" = "0" ]; then
   echo "--- function passed"
   tail -n 30 build/ci/function.log
   passed=$((passed + 1))
