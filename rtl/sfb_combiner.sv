@@ -22,11 +22,15 @@ module sfb_combiner #(
 );
 
   localparam int ROUND_BIT = 17;            // fraction bits of the engine results
+  localparam int HIGH_BITS = 39 - ROUND_BIT;
   localparam int NODES = 4 >> (LEVEL - 1);
   localparam logic [1:0] NODE_MASK = 2'(NODES - 1);
 
   // FIRST CHILD HOLD
 
+  // The pair's rotation and forward mode are decoded from its first child,
+  // so every select of the next stage comes from a flop. A legal schedule
+  // gives both children of a pair the same forward bit and index.
   logic               first_enable;
   logic               first_clk;
   logic signed [37:0] first_even_i;
@@ -34,6 +38,10 @@ module sfb_combiner #(
   logic signed [37:0] first_odd_i;
   logic signed [37:0] first_odd_q;
   logic [31:0]        first_sample;
+  logic               first_upper;
+  logic               first_forward;
+  logic               flip_even;          // both children negated for output 2J
+  logic               flip_odd;           // sign pattern of output 2J+1
 
   assign first_enable = eng_valid && eng_first;
 
@@ -51,184 +59,142 @@ module sfb_combiner #(
       first_odd_i <= '0;
       first_odd_q <= '0;
       first_sample <= '0;
+      first_upper <= 1'b0;
+      first_forward <= 1'b0;
+      flip_even <= 1'b0;
+      flip_odd <= 1'b0;
     end else begin
       first_even_i <= eng_even_i;
       first_even_q <= eng_even_q;
       first_odd_i <= eng_odd_i;
       first_odd_q <= eng_odd_q;
       first_sample <= eng_sample;
+      first_upper <= eng_child[0];
+      first_forward <= eng_forward;
+      flip_even <= eng_index[0];
+      flip_odd <= eng_child[0] ^ eng_index[0];
     end
   end
 
-  // SECOND CHILD HOLD
-
-  // The even output is formed while the second child is presented. Its odd
-  // result waits here for the next cycle, when the next pair's first child
-  // may already be presented.
-  logic               second_enable;
-  logic               second_clk;
-  logic               odd_pending;
-  logic               second_upper;
-  logic               second_forward;
-  logic [1:0]         second_node;
-  logic [6:0]         second_index;
-  logic signed [37:0] second_odd_i;
-  logic signed [37:0] second_odd_q;
-  logic [31:0]        second_sample;
-
-  assign second_enable = eng_valid && !eng_first;
-
-  sfb_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_enable),
-    .test_enable (test_scan_en),
-    .gclk        (second_clk)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      odd_pending <= 1'b0;
-    end else begin
-      odd_pending <= second_enable;
-    end
-  end
-
-  always_ff @(posedge second_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_upper <= 1'b0;
-      second_forward <= 1'b0;
-      second_node <= '0;
-      second_index <= '0;
-      second_odd_i <= '0;
-      second_odd_q <= '0;
-      second_sample <= '0;
-    end else begin
-      second_upper <= eng_child[0];
-      second_forward <= eng_forward;
-      second_node <= eng_child[2:1];
-      second_index <= eng_index[6:0];
-      second_odd_i <= eng_odd_i;
-      second_odd_q <= eng_odd_q;
-      second_sample <= eng_sample;
-    end
-  end
-
-  // OPERAND SELECT
+  // OPERANDS AND LOW SUMS
 
   // Output m = 2J + p is U * j^m + L * (-j)^m. For odd m both children have
   // I and Q swapped, and with r = m mod 4 the signs are as follows.
   //   I rail: U negated for r = 1 and 2, L negated for r = 2 and 3
   //   Q rail: U negated for r = 2 and 3, L negated for r = 1 and 2
-  // A negation is an inversion here plus a carry-in at the adder. A forwarded
-  // sample is placed at the engine's scale, so the same adder and rounding
-  // pass it through unchanged.
-  logic               select_valid;
-  logic               select_clk;
-  logic               phase;              // set for the odd output
-  logic               this_upper;
-  logic               this_forward;
-  logic               rotate_half;
-  logic signed [37:0] this_i;
-  logic signed [37:0] this_q;
-  logic signed [37:0] other_i;
-  logic signed [37:0] other_q;
-  logic [31:0]        this_sample;
-  logic signed [37:0] upper_i;
-  logic signed [37:0] upper_q;
-  logic signed [37:0] lower_i;
-  logic signed [37:0] lower_q;
-  logic [31:0]        lower_sample;
-  logic [31:0]        upper_sample;
-  logic [31:0]        forward_sample;
-  logic               negate_upper_i;
-  logic               negate_lower_i;
-  logic               negate_upper_q;
-  logic               negate_lower_q;
-  logic               operand_valid;
-  logic signed [37:0] operand_upper_i;
-  logic signed [37:0] operand_lower_i;
-  logic signed [37:0] operand_upper_q;
-  logic signed [37:0] operand_lower_q;
-  logic [1:0]         carry_i;
-  logic [1:0]         carry_q;
-  logic [1:0]         operand_node;
-  logic [7:0]         operand_index;
+  // Output 2J negates both children or neither. Output 2J+1 negates exactly
+  // one child on each rail, and which one follows from the first child's
+  // side and J, so no operand has to be steered to an upper or lower input.
+  // A negation is an inversion plus a carry-in. Both outputs of the pair are
+  // formed while the second child is presented, and the fraction bits are
+  // added here, so only the carry out of them and the high halves are held.
+  function automatic logic [1:0] negations(input int p, input int rail, input logic flip);
+    if (p == 0) begin
+      return {flip, flip};                // {this child, other child}
+    end else if (rail == 0) begin
+      return {!flip, flip};
+    end else begin
+      return {flip, !flip};
+    end
+  endfunction
 
-  // The phase comes from a flop rather than from eng_first, since it selects
-  // every operand bit.
-  assign phase = odd_pending;
-  assign select_valid = second_enable || odd_pending;
-  assign this_upper = phase ? second_upper : eng_child[0];
-  assign this_forward = phase ? second_forward : eng_forward;
-  assign rotate_half = phase ? second_index[0] : eng_index[0];
+  logic                        pair_enable;
+  logic                        pair_clk;
+  logic                        flip [2];
+  logic signed [37:0]          this_value [2][2];    // [output][rail]
+  logic signed [37:0]          other_value [2][2];
+  logic [1:0]                  negate [2][2];
+  logic [38:0]                 this_operand [2][2];
+  logic [38:0]                 other_operand [2][2];
+  logic [18:0]                 low_sum [2][2][2];    // [output][rail][flip]
+  logic [31:0]                 forward_sample [2];
+  logic signed [HIGH_BITS-1:0] high_this [2][2];
+  logic signed [HIGH_BITS-1:0] high_other [2][2];
+  logic [1:0]                  low_carry [2][2];
+  logic [1:0]                  pair_node;
+  logic [6:0]                  pair_index;
+
+  assign pair_enable = eng_valid && !eng_first;
+  assign flip[0] = flip_even;
+  assign flip[1] = flip_odd;
 
   // Odd outputs swap I and Q of both children
-  assign this_i = phase ? second_odd_q : eng_even_i;
-  assign this_q = phase ? second_odd_i : eng_even_q;
-  assign other_i = phase ? first_odd_q : first_even_i;
-  assign other_q = phase ? first_odd_i : first_even_q;
-  assign this_sample = phase ? second_sample : eng_sample;
+  assign this_value[0][0] = eng_even_i;
+  assign this_value[0][1] = eng_even_q;
+  assign this_value[1][0] = eng_odd_q;
+  assign this_value[1][1] = eng_odd_i;
+  assign other_value[0][0] = first_even_i;
+  assign other_value[0][1] = first_even_q;
+  assign other_value[1][0] = first_odd_q;
+  assign other_value[1][1] = first_odd_i;
 
-  assign upper_i = this_upper ? this_i : other_i;
-  assign upper_q = this_upper ? this_q : other_q;
-  assign lower_i = this_upper ? other_i : this_i;
-  assign lower_q = this_upper ? other_q : this_q;
-  assign upper_sample = this_upper ? this_sample : first_sample;
-  assign lower_sample = this_upper ? first_sample : this_sample;
-  assign forward_sample = phase ? upper_sample : lower_sample;
+  // Forward mode passes the lower child as output 2J, the upper as 2J+1
+  assign forward_sample[0] = first_upper ? eng_sample : first_sample;
+  assign forward_sample[1] = first_upper ? first_sample : eng_sample;
 
-  assign negate_upper_i = !this_forward && (rotate_half ^ phase);
-  assign negate_lower_i = !this_forward && rotate_half;
-  assign negate_upper_q = !this_forward && rotate_half;
-  assign negate_lower_q = !this_forward && (rotate_half ^ phase);
+  // The fraction sum is formed for both values of the sign flag, and the
+  // flag only picks the carry, so its fanout stays out of the adders.
+  always_comb begin
+    logic [1:0] sign;
+    for (int p = 0; p < 2; p++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        negate[p][rail] = negations(p, rail, flip[p]);
+        this_operand[p][rail] = 39'(this_value[p][rail]) ^ {39{negate[p][rail][1]}};
+        other_operand[p][rail] = 39'(other_value[p][rail]) ^ {39{negate[p][rail][0]}};
 
-  sfb_clock_gate u_select_gate (
+        // round half up: half an output LSB goes in with the fraction bits
+        for (int f = 0; f < 2; f++) begin
+          sign = negations(p, rail, 1'(f));
+          low_sum[p][rail][f] = 19'(this_value[p][rail][ROUND_BIT-1:0] ^ {ROUND_BIT{sign[1]}})
+                                + 19'(other_value[p][rail][ROUND_BIT-1:0] ^ {ROUND_BIT{sign[0]}})
+                                + 19'(sign[1])
+                                + 19'(sign[0])
+                                + (19'(1) << (ROUND_BIT - 1));
+        end
+      end
+    end
+  end
+
+  sfb_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (select_valid),
+    .enable      (pair_enable),
     .test_enable (test_scan_en),
-    .gclk        (select_clk)
+    .gclk        (pair_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_valid <= 1'b0;
-    end else begin
-      operand_valid <= select_valid;
-    end
-  end
-
-  always_ff @(posedge select_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_upper_i <= '0;
-      operand_lower_i <= '0;
-      operand_upper_q <= '0;
-      operand_lower_q <= '0;
-      carry_i <= '0;
-      carry_q <= '0;
-      operand_node <= '0;
-      operand_index <= '0;
-    end else begin
-      if (this_forward) begin
-        operand_upper_i <= {{5{forward_sample[31]}}, forward_sample[31:16], 17'b0};
-        operand_upper_q <= {{5{forward_sample[15]}}, forward_sample[15:0], 17'b0};
-        operand_lower_i <= '0;
-        operand_lower_q <= '0;
-      end else begin
-        operand_upper_i <= negate_upper_i ? ~upper_i : upper_i;
-        operand_upper_q <= negate_upper_q ? ~upper_q : upper_q;
-        operand_lower_i <= negate_lower_i ? ~lower_i : lower_i;
-        operand_lower_q <= negate_lower_q ? ~lower_q : lower_q;
+      for (int p = 0; p < 2; p++) begin
+        for (int rail = 0; rail < 2; rail++) begin
+          high_this[p][rail] <= '0;
+          high_other[p][rail] <= '0;
+          low_carry[p][rail] <= '0;
+        end
       end
-      carry_i <= 2'(negate_upper_i) + 2'(negate_lower_i);
-      carry_q <= 2'(negate_upper_q) + 2'(negate_lower_q);
-      operand_node <= (phase ? second_node : eng_child[2:1]) & NODE_MASK;
-      operand_index <= {(phase ? second_index[6:0] : eng_index[6:0]), phase};
+      pair_node <= '0;
+      pair_index <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (first_forward) begin
+          high_this[p][0] <= HIGH_BITS'($signed(forward_sample[p][31:16]));
+          high_this[p][1] <= HIGH_BITS'($signed(forward_sample[p][15:0]));
+        end else begin
+          high_this[p][0] <= this_operand[p][0][38:ROUND_BIT];
+          high_this[p][1] <= this_operand[p][1][38:ROUND_BIT];
+        end
+        for (int rail = 0; rail < 2; rail++) begin
+          high_other[p][rail] <= first_forward ? '0 : other_operand[p][rail][38:ROUND_BIT];
+          low_carry[p][rail] <= first_forward ? 2'd0 : low_sum[p][rail][flip[p]][18:ROUND_BIT];
+        end
+      end
+      pair_node <= eng_child[2:1] & NODE_MASK;
+      pair_index <= eng_index[6:0];
     end
   end
 
-  // SUM, ROUND AND SATURATE
+  // HIGH SUMS, SATURATE AND WRITE
 
-  function automatic logic [15:0] saturate(input logic signed [21:0] value);
+  function automatic logic [15:0] saturate(input logic signed [HIGH_BITS-1:0] value);
     if (value > 22'sd32767) begin
       return 16'h7fff;
     end else if (value < -22'sd32768) begin
@@ -238,21 +204,39 @@ module sfb_combiner #(
     end
   endfunction
 
-  logic               write_clk;
-  logic signed [38:0] sum_i;
-  logic signed [38:0] sum_q;
-  logic signed [21:0] rounded_i;
-  logic signed [21:0] rounded_q;
+  logic                        even_pending;
+  logic                        odd_pending;
+  logic                        write_enable;
+  logic                        write_clk;
+  logic signed [HIGH_BITS-1:0] rounded [2][2];
+  logic [31:0]                 result [2];
 
-  // Round half up: add half an output LSB and drop the fraction
-  assign sum_i = 39'(operand_upper_i) + 39'(operand_lower_i) + 39'(carry_i) + (39'(1) <<< (ROUND_BIT - 1));
-  assign sum_q = 39'(operand_upper_q) + 39'(operand_lower_q) + 39'(carry_q) + (39'(1) <<< (ROUND_BIT - 1));
-  assign rounded_i = 22'(sum_i >>> ROUND_BIT);
-  assign rounded_q = 22'(sum_q >>> ROUND_BIT);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_pending <= 1'b0;
+      odd_pending <= 1'b0;
+    end else begin
+      even_pending <= pair_enable;
+      odd_pending <= even_pending;
+    end
+  end
+
+  assign write_enable = even_pending || odd_pending;
+
+  // Each output has its own adder, so the output select acts only on the
+  // saturated words.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int rail = 0; rail < 2; rail++) begin
+        rounded[p][rail] = high_this[p][rail] + high_other[p][rail] + HIGH_BITS'(low_carry[p][rail]);
+      end
+      result[p] = {saturate(rounded[p][0]), saturate(rounded[p][1])};
+    end
+  end
 
   sfb_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (operand_valid),
+    .enable      (write_enable),
     .test_enable (test_scan_en),
     .gclk        (write_clk)
   );
@@ -261,7 +245,7 @@ module sfb_combiner #(
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= operand_valid;
+      wr_valid <= write_enable;
     end
   end
 
@@ -271,9 +255,28 @@ module sfb_combiner #(
       wr_index <= '0;
       wr_data <= '0;
     end else begin
-      wr_node <= operand_node;
-      wr_index <= operand_index;
-      wr_data <= {saturate(rounded_i), saturate(rounded_q)};
+      wr_node <= pair_node;
+      wr_index <= {pair_index, odd_pending};
+      wr_data <= odd_pending ? result[1] : result[0];
+    end
+  end
+
+  // ASSERTIONS
+
+  // The held results belong to the child presented just before the second.
+  logic first_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_last <= 1'b0;
+    end else begin
+      first_last <= first_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!pair_enable || first_last);
     end
   end
 

@@ -28,19 +28,122 @@ module sfb_hb_engine
   localparam int CHILDREN = 8 >> (LEVEL - 1);
   localparam int CHILD_BITS = 4 - LEVEL;
   localparam int COEFS = HB_K + 1;          // c[0..K]
-  localparam int PAIRS = (COEFS + 1) / 2;
-  localparam int SPLIT = 9;                 // coefficient bits in the low product
+  localparam int PRE_BITS = 17;             // s[i] + s[S-1-i]
+  localparam int SUM_BITS = 38;
 
   // Rail 0 is I (bits 31:16), rail 1 is Q
   function automatic logic signed [15:0] rail_of(input logic [31:0] word, input int rail);
     return rail == 0 ? word[31:16] : word[15:0];
   endfunction
 
+  // CONSTANT DIGITS
+
+  // Every coefficient is written in canonical signed digits, and each
+  // non-zero digit adds one shifted pre-add sum to the even output.
+  typedef struct packed {
+    logic [7:0] coef;
+    logic [7:0] shift;
+    logic       minus;
+  } digit_t;
+
+  function automatic logic [COEF_BITS:0] csd_mask(input int coef, input logic minus);
+    int                 value;
+    logic [COEF_BITS:0] mask;
+    value = coef;
+    mask = '0;
+    for (int d = 0; d <= COEF_BITS; d++) begin
+      if ((value & 3) == 1) begin
+        mask[d] = !minus;
+        value = value - 1;
+      end else if ((value & 3) == 3) begin
+        mask[d] = minus;
+        value = value + 1;
+      end
+      value = value >>> 1;
+    end
+    return mask;
+  endfunction
+
+  function automatic int digit_total();
+    int total;
+    total = 0;
+    for (int k = 0; k < COEFS; k++) begin
+      total += $countones(csd_mask(int'(hb_coef(k)), 1'b0));
+      total += $countones(csd_mask(int'(hb_coef(k)), 1'b1));
+    end
+    return total;
+  endfunction
+
+  localparam int DIGITS = digit_total();
+
+  function automatic digit_t digit_of(input int index);
+    logic [COEF_BITS:0] plus;
+    logic [COEF_BITS:0] minus;
+    digit_t             digit;
+    int                 count;
+    digit = '0;
+    count = 0;
+    for (int k = 0; k < COEFS; k++) begin
+      plus = csd_mask(int'(hb_coef(k)), 1'b0);
+      minus = csd_mask(int'(hb_coef(k)), 1'b1);
+      for (int d = 0; d <= COEF_BITS; d++) begin
+        if (plus[d] || minus[d]) begin
+          if (count == index) begin
+            digit.coef = 8'(k);
+            digit.shift = 8'(d);
+            digit.minus = minus[d];
+          end
+          count++;
+        end
+      end
+    end
+    return digit;
+  endfunction
+
+  // Each row enters the tree with its sign bit inverted, which is the value
+  // plus 2**16, and a negated row as its inverse, which is minus the value
+  // minus one. This row takes both offsets back out, so no row needs sign
+  // extension.
+  function automatic logic [SUM_BITS-1:0] offset_row();
+    logic [SUM_BITS-1:0] value;
+    digit_t              digit;
+    value = '0;
+    for (int t = 0; t < DIGITS; t++) begin
+      digit = digit_of(t);
+      value = value - (SUM_BITS'(1) << (PRE_BITS - 1 + int'(digit.shift)));
+      if (digit.minus) begin
+        value = value + (SUM_BITS'(1) << int'(digit.shift));
+      end
+    end
+    return value;
+  endfunction
+
+  // rows left after each level of 3:2 compression
+  function automatic int rows_at(input int level);
+    int rows;
+    rows = DIGITS + 1;
+    for (int step = 0; step < level; step++) begin
+      rows = rows / 3 * 2 + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int tree_depth();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int DEPTH = tree_depth();
+  localparam logic [SUM_BITS-1:0] OFFSET = offset_row();
+
   // INPUT CAPTURE
 
-  // The sample is taken into flops at the engine before the child state is
-  // read, and the child index is decoded on the way in. The state read then
-  // starts from a local one-hot select, which fans out to every state bit.
+  // The child index is decoded on the way in, so the state read starts from
+  // a local one-hot select.
   logic                take_valid;
   logic                take_clk;
   logic [CHILDREN-1:0] take_select;
@@ -88,8 +191,6 @@ module sfb_hb_engine
   // Only the S-1 samples before the newest are kept, since the oldest one
   // leaves the state in the same cycle as it is read.
   logic [STATE_LEN-2:0][31:0] history [CHILDREN];
-  logic [STATE_LEN-2:0][31:0] selected;
-  logic [STATE_LEN-1:0][31:0] shifted;
 
   for (genvar c = 0; c < CHILDREN; c++) begin : g_child
     logic                       child_enable;
@@ -116,8 +217,20 @@ module sfb_hb_engine
     assign history[c] = samples;
   end
 
-  // The child's state is read and shifted in the same cycle, so a child can
-  // come back on the next cycle without a bypass.
+  // STAGE 1: STATE READ
+
+  // The state is read into the window in the cycle in which it shifts, so a
+  // child can come back on the next cycle without a bypass. The pre-add
+  // waits for the next stage because the select reaches every state bit.
+  logic                       window_valid;
+  logic                       window_clk;
+  logic [STATE_LEN-2:0][31:0] selected;
+  logic [STATE_LEN-1:0][31:0] window;       // s[0] newest
+  logic                       window_first;
+  logic [2:0]                 window_child;
+  logic                       window_forward;
+  logic [7:0]                 window_index;
+
   always_comb begin
     selected = '0;
     for (int c = 0; c < CHILDREN; c++) begin
@@ -125,23 +238,52 @@ module sfb_hb_engine
     end
   end
 
-  assign shifted = {selected, take_data};
+  sfb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (take_valid),
+    .test_enable (test_scan_en),
+    .gclk        (window_clk)
+  );
 
-  // STAGE 1: PRE-ADD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= take_valid;
+    end
+  end
 
-  logic                     pre_valid;
-  logic                     pre_clk;
-  logic signed [16:0]       pre_sum [2][COEFS];
-  logic [31:0]              pre_middle;
-  logic                     pre_first;
-  logic [2:0]               pre_child;
-  logic                     pre_forward;
-  logic [7:0]               pre_index;
-  logic [31:0]              pre_sample;
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+      window_first <= 1'b0;
+      window_child <= '0;
+      window_forward <= 1'b0;
+      window_index <= '0;
+    end else begin
+      window <= {selected, take_data};
+      window_first <= take_first;
+      window_child <= take_child;
+      window_forward <= take_forward;
+      window_index <= take_index;
+    end
+  end
+
+  // STAGE 2: PRE-ADD
+
+  logic                       pre_valid;
+  logic                       pre_clk;
+  logic signed [PRE_BITS-1:0] pre_sum [2][COEFS];
+  logic [31:0]                pre_middle;
+  logic                       pre_first;
+  logic [2:0]                 pre_child;
+  logic                       pre_forward;
+  logic [7:0]                 pre_index;
+  logic [31:0]                pre_sample;
 
   sfb_clock_gate u_pre_gate (
     .clk         (clk),
-    .enable      (take_valid),
+    .enable      (window_valid),
     .test_enable (test_scan_en),
     .gclk        (pre_clk)
   );
@@ -150,7 +292,7 @@ module sfb_hb_engine
     if (!rst_n) begin
       pre_valid <= 1'b0;
     end else begin
-      pre_valid <= take_valid;
+      pre_valid <= window_valid;
     end
   end
 
@@ -170,213 +312,122 @@ module sfb_hb_engine
     end else begin
       for (int rail = 0; rail < 2; rail++) begin
         for (int k = 0; k < COEFS; k++) begin
-          pre_sum[rail][k] <= rail_of(shifted[k], rail) + rail_of(shifted[STATE_LEN-1-k], rail);
+          pre_sum[rail][k] <= rail_of(window[k], rail) + rail_of(window[STATE_LEN-1-k], rail);
         end
       end
-      pre_middle <= shifted[HB_K];
-      pre_first <= take_first;
-      pre_child <= take_child;
-      pre_forward <= take_forward;
-      pre_index <= take_index;
-      pre_sample <= take_data;
+      pre_middle <= window[HB_K];
+      pre_first <= window_first;
+      pre_child <= window_child;
+      pre_forward <= window_forward;
+      pre_index <= window_index;
+      pre_sample <= window[0];
     end
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
+  // STAGE 3: CARRY-SAVE PRODUCTS
 
-  // Every coefficient is written in canonical signed digits. The digits
-  // below bit SPLIT and those from SPLIT up are summed separately here and
-  // joined in the next stage, so no stage holds a whole constant multiply.
-  function automatic logic [COEF_BITS:0] csd_mask(input int coef, input logic minus);
-    int                 value;
-    logic [COEF_BITS:0] mask;
-    value = coef;
-    mask = '0;
-    for (int d = 0; d <= COEF_BITS; d++) begin
-      if ((value & 3) == 1) begin
-        mask[d] = !minus;
-        value = value - 1;
-      end else if ((value & 3) == 3) begin
-        mask[d] = minus;
-        value = value + 1;
+  // All digit rows of both rails are reduced by 3:2 compressors to a sum
+  // and a carry row, so no carry ripples in this stage.
+  logic                      tree_valid;
+  logic                      tree_clk;
+  logic [SUM_BITS-1:0]       tree_sum [2];
+  logic [SUM_BITS-1:0]       tree_carry [2];
+  logic [31:0]               tree_middle;
+  logic                      tree_first;
+  logic [2:0]                tree_child;
+  logic                      tree_forward;
+  logic [7:0]                tree_index;
+  logic [31:0]               tree_sample;
+
+  for (genvar level = 0; level <= DEPTH; level++) begin : g_level
+    localparam int ROWS = rows_at(level);
+
+    logic [SUM_BITS-1:0] row [2][ROWS];
+
+    if (level == 0) begin : g_digits
+      for (genvar t = 0; t < DIGITS; t++) begin : g_digit
+        localparam digit_t DIGIT = digit_of(t);
+        localparam logic [PRE_BITS-1:0] FLIP = DIGIT.minus ? {1'b0, {PRE_BITS - 1{1'b1}}} : {1'b1, {PRE_BITS - 1{1'b0}}};
+
+        for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+          assign row[rail][t] = SUM_BITS'(pre_sum[rail][int'(DIGIT.coef)] ^ FLIP) << DIGIT.shift;
+        end
       end
-      value = value >>> 1;
+
+      assign row[0][DIGITS] = OFFSET;
+      assign row[1][DIGITS] = OFFSET;
+    end else begin : g_compress
+      localparam int ABOVE = rows_at(level - 1);
+
+      for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+        for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
+          logic [SUM_BITS-1:0] a;
+          logic [SUM_BITS-1:0] b;
+          logic [SUM_BITS-1:0] c;
+
+          assign a = g_level[level-1].row[rail][3*group];
+          assign b = g_level[level-1].row[rail][3*group+1];
+          assign c = g_level[level-1].row[rail][3*group+2];
+          assign row[rail][2*group] = a ^ b ^ c;
+          assign row[rail][2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
+          assign row[rail][ABOVE/3*2+rest] = g_level[level-1].row[rail][ABOVE/3*3+rest];
+        end
+      end
     end
-    return mask;
-  endfunction
+  end
 
-  logic                     part_valid;
-  logic                     part_clk;
-  logic signed [25:0]       part_high [2][COEFS];
-  logic signed [25:0]       part_low [2][COEFS];
-  logic [31:0]              part_middle;
-  logic                     part_first;
-  logic [2:0]               part_child;
-  logic                     part_forward;
-  logic [7:0]               part_index;
-  logic [31:0]              part_sample;
-
-  sfb_clock_gate u_part_gate (
+  sfb_clock_gate u_tree_gate (
     .clk         (clk),
     .enable      (pre_valid),
     .test_enable (test_scan_en),
-    .gclk        (part_clk)
+    .gclk        (tree_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_valid <= 1'b0;
+      tree_valid <= 1'b0;
     end else begin
-      part_valid <= pre_valid;
+      tree_valid <= pre_valid;
     end
   end
 
-  for (genvar k = 0; k < COEFS; k++) begin : g_tap
-    localparam logic [COEF_BITS:0] PLUS = csd_mask(int'(hb_coef(k)), 1'b0);
-    localparam logic [COEF_BITS:0] MINUS = csd_mask(int'(hb_coef(k)), 1'b1);
-
-    logic signed [25:0] high_sum [2];
-    logic signed [25:0] low_sum [2];
-
-    always_comb begin
-      for (int rail = 0; rail < 2; rail++) begin
-        high_sum[rail] = '0;
-        low_sum[rail] = '0;
-        for (int d = 0; d <= COEF_BITS; d++) begin
-          if (d < SPLIT && PLUS[d]) begin
-            low_sum[rail] = low_sum[rail] + (26'(pre_sum[rail][k]) <<< d);
-          end
-          if (d < SPLIT && MINUS[d]) begin
-            low_sum[rail] = low_sum[rail] - (26'(pre_sum[rail][k]) <<< d);
-          end
-          if (d >= SPLIT && PLUS[d]) begin
-            high_sum[rail] = high_sum[rail] + (26'(pre_sum[rail][k]) <<< (d - SPLIT));
-          end
-          if (d >= SPLIT && MINUS[d]) begin
-            high_sum[rail] = high_sum[rail] - (26'(pre_sum[rail][k]) <<< (d - SPLIT));
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge part_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_high[0][k] <= '0;
-        part_high[1][k] <= '0;
-        part_low[0][k] <= '0;
-        part_low[1][k] <= '0;
-      end else begin
-        part_high[0][k] <= high_sum[0];
-        part_high[1][k] <= high_sum[1];
-        part_low[0][k] <= low_sum[0];
-        part_low[1][k] <= low_sum[1];
-      end
-    end
-  end
-
-  always_ff @(posedge part_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      part_middle <= '0;
-      part_first <= 1'b0;
-      part_child <= '0;
-      part_forward <= 1'b0;
-      part_index <= '0;
-      part_sample <= '0;
-    end else begin
-      part_middle <= pre_middle;
-      part_first <= pre_first;
-      part_child <= pre_child;
-      part_forward <= pre_forward;
-      part_index <= pre_index;
-      part_sample <= pre_sample;
-    end
-  end
-
-  // STAGE 3: PRODUCTS AND PAIR SUMS
-
-  logic                     pair_valid;
-  logic                     pair_clk;
-  logic signed [35:0]       product [2][COEFS];
-  logic signed [35:0]       pair_next [2][PAIRS];
-  logic signed [35:0]       pair_sum [2][PAIRS];
-  logic [31:0]              pair_middle;
-  logic                     pair_first;
-  logic [2:0]               pair_child;
-  logic                     pair_forward;
-  logic [7:0]               pair_index;
-  logic [31:0]              pair_sample;
-
-  sfb_clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (part_valid),
-    .test_enable (test_scan_en),
-    .gclk        (pair_clk)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= part_valid;
-    end
-  end
-
-  always_comb begin
-    for (int rail = 0; rail < 2; rail++) begin
-      for (int k = 0; k < COEFS; k++) begin
-        product[rail][k] = (36'(part_high[rail][k]) <<< SPLIT) + 36'(part_low[rail][k]);
-      end
-    end
-  end
-
-  // An odd coefficient count leaves the last product without a partner
-  for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-    for (genvar rail = 0; rail < 2; rail++) begin : g_rail
-      if (2 * j + 1 < COEFS) begin : g_two
-        assign pair_next[rail][j] = product[rail][2*j] + product[rail][2*j+1];
-      end else begin : g_one
-        assign pair_next[rail][j] = product[rail][2*j];
-      end
-    end
-  end
-
-  always_ff @(posedge pair_clk or negedge rst_n) begin
+  always_ff @(posedge tree_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int rail = 0; rail < 2; rail++) begin
-        for (int j = 0; j < PAIRS; j++) begin
-          pair_sum[rail][j] <= '0;
-        end
+        tree_sum[rail] <= '0;
+        tree_carry[rail] <= '0;
       end
-      pair_middle <= '0;
-      pair_first <= 1'b0;
-      pair_child <= '0;
-      pair_forward <= 1'b0;
-      pair_index <= '0;
-      pair_sample <= '0;
+      tree_middle <= '0;
+      tree_first <= 1'b0;
+      tree_child <= '0;
+      tree_forward <= 1'b0;
+      tree_index <= '0;
+      tree_sample <= '0;
     end else begin
       for (int rail = 0; rail < 2; rail++) begin
-        for (int j = 0; j < PAIRS; j++) begin
-          pair_sum[rail][j] <= pair_next[rail][j];
-        end
+        tree_sum[rail] <= g_level[DEPTH].row[rail][0];
+        tree_carry[rail] <= g_level[DEPTH].row[rail][1];
       end
-      pair_middle <= part_middle;
-      pair_first <= part_first;
-      pair_child <= part_child;
-      pair_forward <= part_forward;
-      pair_index <= part_index;
-      pair_sample <= part_sample;
+      tree_middle <= pre_middle;
+      tree_first <= pre_first;
+      tree_child <= pre_child;
+      tree_forward <= pre_forward;
+      tree_index <= pre_index;
+      tree_sample <= pre_sample;
     end
   end
 
-  // STAGE 4: ADDER TREE
+  // STAGE 4: FINAL SUM
 
-  logic                     out_clk;
-  logic signed [37:0]       total [2];
-  logic [31:0]              out_middle;
+  logic        out_clk;
+  logic [31:0] out_middle;
 
   sfb_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (pair_valid),
+    .enable      (tree_valid),
     .test_enable (test_scan_en),
     .gclk        (out_clk)
   );
@@ -385,16 +436,7 @@ module sfb_hb_engine
     if (!rst_n) begin
       eng_valid <= 1'b0;
     end else begin
-      eng_valid <= pair_valid;
-    end
-  end
-
-  always_comb begin
-    for (int rail = 0; rail < 2; rail++) begin
-      total[rail] = '0;
-      for (int j = 0; j < PAIRS; j++) begin
-        total[rail] = total[rail] + 38'(pair_sum[rail][j]);
-      end
+      eng_valid <= tree_valid;
     end
   end
 
@@ -409,14 +451,14 @@ module sfb_hb_engine
       eng_index <= '0;
       eng_sample <= '0;
     end else begin
-      eng_even_i <= total[0];
-      eng_even_q <= total[1];
-      out_middle <= pair_middle;
-      eng_first <= pair_first;
-      eng_child <= pair_child;
-      eng_forward <= pair_forward;
-      eng_index <= pair_index;
-      eng_sample <= pair_sample;
+      eng_even_i <= tree_sum[0] + tree_carry[0];
+      eng_even_q <= tree_sum[1] + tree_carry[1];
+      out_middle <= tree_middle;
+      eng_first <= tree_first;
+      eng_child <= tree_child;
+      eng_forward <= tree_forward;
+      eng_index <= tree_index;
+      eng_sample <= tree_sample;
     end
   end
 

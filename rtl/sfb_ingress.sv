@@ -102,6 +102,8 @@ module sfb_ingress (
   logic [10:0] gain1;
   logic        take2;
   logic [2:0]  slot2;
+  logic [2:0]  unit1;                     // leaf unit of the sample, decoded in stage 1
+  logic [2:0]  unit2;
   logic [17:0] high2_i;                   // sample times gain bits 10:6
   logic [17:0] high2_q;
   logic [18:0] low2_i;                    // sample times gain bits 5:0
@@ -150,12 +152,14 @@ module sfb_ingress (
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot2 <= '0;
+      unit2 <= '0;
       high2_i <= '0;
       high2_q <= '0;
       low2_i <= '0;
       low2_q <= '0;
     end else begin
       slot2 <= slot1;
+      unit2 <= unit1;
       high2_i <= $signed(sample1_i) * $signed({1'b0, gain1[10:6]});
       high2_q <= $signed(sample1_q) * $signed({1'b0, gain1[10:6]});
       low2_i <= $signed(sample1_i) * $signed({1'b0, gain1[5:0]});
@@ -170,11 +174,13 @@ module sfb_ingress (
   logic [87:0] held;                      // credits the switch holds, per slot
   logic [7:0]  held_nonzero;
   logic [23:0] sample_count;
-  logic [1:0]  width2;
-  logic [2:0]  base2;
-  logic [2:0]  count2;
-  logic [2:0]  offset2;
-  logic [2:0]  unit2;
+  logic [23:0] count_next;
+  logic [1:0]  width1;
+  logic [2:0]  base1;
+  logic [2:0]  count1;
+  logic [2:0]  offset1;
+  logic [63:0] occupancy;                 // entries in each leaf, 8 bits a unit
+  logic [7:0]  pop_now;                   // leaf read in this cycle, one bit a unit
   logic        full2;
   logic        credit_ok;
   logic        spend;
@@ -186,36 +192,81 @@ module sfb_ingress (
     end
   end
 
-  assign width2 = slot_width[2*slot2 +: 2];
-  assign base2 = slot_base[3*slot2 +: 3];
-  assign count2 = sample_count[3*slot2 +: 3];
+  // The unit is decoded while the sample is in stage 1, from the count that
+  // stage 2 leaves for its slot, so a sample of the same slot there is
+  // counted too.
+  assign width1 = slot_width[2*slot1 +: 2];
+  assign base1 = slot_base[3*slot1 +: 3];
+  assign count1 = count_next[3*slot1 +: 3];
 
   // sample i of the slot goes to unit base + bitrev(i mod width)
   always_comb begin
-    case (width2)
-      2'd0: offset2 = 3'd0;
-      2'd1: offset2 = {2'b00, count2[0]};
-      2'd2: offset2 = {1'b0, count2[0], count2[1]};
-      default: offset2 = {count2[0], count2[1], count2[2]};
+    case (width1)
+      2'd0: offset1 = 3'd0;
+      2'd1: offset1 = {2'b00, count1[0]};
+      2'd2: offset1 = {1'b0, count1[0], count1[1]};
+      default: offset1 = {count1[0], count1[1], count1[2]};
     endcase
   end
 
-  assign unit2 = (base2 & (3'b111 << width2)) | offset2;
-  assign full2 = lq_level[8*unit2 + 7];
+  assign unit1 = (base1 & (3'b111 << width1)) | offset1;
+
+  // The leaf queues sit too far away to report their occupancy within the
+  // cycle, so ingress keeps the same count from its own writes, reads and
+  // clears. It is checked against the queues' count below.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      for (int u = 0; u < 8; u++) begin
+        if (clear_queues) begin
+          occupancy[8*u +: 8] <= '0;
+        end else begin
+          occupancy[8*u +: 8] <= occupancy[8*u +: 8]
+                                 + {7'd0, accept && (unit2 == 3'(u))}
+                                 - {7'd0, pop_now[u]};
+        end
+      end
+    end
+  end
+
+  assign full2 = occupancy[8*unit2 + 7];
   assign credit_ok = held_nonzero[slot2];
   // A sample that finds its leaf full still spends its credit and its place
   // in the slot's unit order, so the switch and the block keep the same count.
   assign spend = take2 && credit_ok;
   assign accept = spend && !full2;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lq_wr_en[k] = accept && (unit2[2:1] == 2'(k));
+  // The write request leaves from flops, because the leaf macros lie across
+  // the north band and the middle strip.
+  logic request_clk;
+
+  sfb_clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (take2),
+    .test_enable (test_scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lq_wr_en <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        lq_wr_en[k] <= accept && (unit2[2:1] == 2'(k));
+      end
     end
   end
 
-  assign lq_wr_unit = unit2[0];
-  assign lq_wr_data = {scale(high2_i, low2_i), scale(high2_q, low2_q)};
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lq_wr_unit <= 1'b0;
+      lq_wr_data <= '0;
+    end else begin
+      lq_wr_unit <= unit2[0];
+      lq_wr_data <= {scale(high2_i, low2_i), scale(high2_q, low2_q)};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +286,6 @@ module sfb_ingress (
   logic [7:0]  owner_valid;
   logic [55:0] quiet_left;                // zero rounds still needed, of 64
   logic [7:0]  read_in_round;
-  logic [7:0]  pop_now;
   logic [23:0] cover_slot;
   logic [7:0]  cover_found;
   logic        drain_clk;
@@ -256,7 +306,7 @@ module sfb_ingress (
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      drained[u] = (quiet_left[7*u +: 7] == 7'd0) && (lq_level[8*u +: 8] == 8'd0);
+      drained[u] = (quiet_left[7*u +: 7] == 7'd0) && (occupancy[8*u +: 8] == 8'd0);
     end
   end
 
@@ -312,8 +362,11 @@ module sfb_ingress (
   // ===================================================================
 
   logic [7:0]  nonempty;                  // after this cycle's reads
+  logic [7:0]  nonempty_next;
   logic [63:0] member;                    // bit 8*s+u: unit u belongs to slot s
+  logic [63:0] member_next;
   logic [7:0]  has_member;
+  logic [7:0]  slot_filled;               // every member unit non-empty
   logic [7:0]  slot_ready;
   logic [7:0]  unit_owned;
   logic [7:0]  unit_ready;
@@ -322,18 +375,30 @@ module sfb_ingress (
   logic [7:0]  permit;
   logic        round_tick;
 
-  // Occupancy counts a write one cycle before the macro holds it, and the
-  // registered flag adds the cycle that keeps a read behind the write.
+  // The count takes a write two cycles before the macro holds it. The
+  // registered flag and the queue's address register add the two cycles
+  // that keep a read behind the write.
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      nonempty_next[u] = occupancy[8*u +: 8] > {7'd0, pop_now[u]};
+      for (int s = 0; s < 8; s++) begin
+        member_next[8*s + u] = owner_valid[u] && (owner[3*u +: 3] == 3'(s));
+      end
+    end
+  end
+
+  // Whether each slot has all its units filled is taken from the next
+  // values of the two flag sets, so the read decision starts from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nonempty <= '0;
       member <= '0;
+      slot_filled <= '0;
     end else begin
-      for (int u = 0; u < 8; u++) begin
-        nonempty[u] <= lq_level[8*u +: 8] > {7'd0, pop_now[u]};
-        for (int s = 0; s < 8; s++) begin
-          member[8*s + u] <= owner_valid[u] && (owner[3*u +: 3] == 3'(s));
-        end
+      nonempty <= nonempty_next;
+      member <= member_next;
+      for (int s = 0; s < 8; s++) begin
+        slot_filled[s] <= (|member_next[8*s +: 8]) && (&(nonempty_next | ~member_next[8*s +: 8]));
       end
     end
   end
@@ -341,7 +406,7 @@ module sfb_ingress (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       has_member[s] = |member[8*s +: 8];
-      slot_ready[s] = slot_enable[s] && has_member[s] && (&(nonempty | ~member[8*s +: 8]));
+      slot_ready[s] = slot_enable[s] && slot_filled[s];
     end
     for (int u = 0; u < 8; u++) begin
       unit_owned[u] = 1'b0;
@@ -408,27 +473,46 @@ module sfb_ingress (
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= '0;
-      underflow <= '0;
       start_round <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (enable_rise[s]) begin
+        if (enable_rise[s] || clear_queues) begin
           started[s] <= 1'b0;
-          underflow[16*s +: 16] <= '0;
-        end else if (clear_queues) begin
-          started[s] <= 1'b0;
-        end else if (round_tick && slot_enable[s] && has_member[s]) begin
-          if (slot_ready[s]) begin
-            if (!started[s]) begin
-              started[s] <= 1'b1;
-              start_round[16*s +: 16] <= l1_round;
-            end
-          end else if (started[s] && (underflow[16*s +: 16] != 16'hffff)) begin
-            underflow[16*s +: 16] <= underflow[16*s +: 16] + 16'd1;
-          end
+        end else if (round_tick && slot_enable[s] && has_member[s] && slot_ready[s] && !started[s]) begin
+          started[s] <= 1'b1;
+          start_round[16*s +: 16] <= l1_round;
         end
       end
     end
+  end
+
+  // Each underflow count has its own clock gate, so the round's decision
+  // enables the count without running through its incrementer.
+  for (genvar s = 0; s < 8; s++) begin : g_underflow
+    logic        count_round;
+    logic        count_clk;
+    logic [15:0] rounds;
+
+    assign count_round = round_tick && slot_enable[s] && has_member[s] && !slot_ready[s] && started[s];
+
+    sfb_clock_gate u_cg_count (
+      .clk         (clk),
+      .enable      (enable_rise[s] || count_round),
+      .test_enable (test_scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rounds <= '0;
+      end else if (enable_rise[s]) begin
+        rounds <= '0;
+      end else if (rounds != 16'hffff) begin
+        rounds <= rounds + 16'd1;
+      end
+    end
+
+    assign underflow[16*s +: 16] = rounds;
   end
 
   // ===================================================================
@@ -472,20 +556,41 @@ module sfb_ingress (
 
   // Grants go round the slots, so every enabled slot gets its first credit
   // within a few cycles. The offer for the next cycle is chosen from the
-  // registered counts, leaving out a slot whose last grant goes now.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      grant_nonzero[s] = (|grant_left[11*s +: 11])
-                         && !(grant_send && (offer_slot == 3'(s)) && (grant_left[11*s +: 11] == 11'd1));
-    end
-    grant_start = grant_send ? (offer_slot + 3'd1) : grant_next;
-    grant_pick = '0;
+  // registered counts, leaving out a slot whose last grant goes now. Both
+  // choices, with and without a grant in this cycle, are made from flops and
+  // grant_send only picks one.
+  function automatic logic [3:0] first_from(input logic [7:0] candidates, input logic [2:0] start);
+    logic [7:0] rotated;
+    logic [3:0] pick;
+    rotated = 8'({candidates, candidates} >> start);
+    pick = '0;
     for (int k = 7; k >= 0; k--) begin
-      if (grant_nonzero[3'(grant_start + 3'(k))]) begin
-        grant_pick = grant_start + 3'(k);
+      if (rotated[k]) begin
+        pick = {1'b1, start + 3'(k)};
       end
     end
+    return pick;
+  endfunction
+
+  logic [7:0] grant_last;                 // a single grant left
+  logic [7:0] grant_after_send;
+  logic [3:0] pick_idle;                  // {found, slot}
+  logic [3:0] pick_sent;
+  logic [2:0] start_sent;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      grant_nonzero[s] = |grant_left[11*s +: 11];
+      grant_last[s] = grant_left[11*s +: 11] == 11'd1;
+      grant_after_send[s] = grant_nonzero[s] && !((offer_slot == 3'(s)) && grant_last[s]);
+    end
   end
+
+  assign start_sent = offer_slot + 3'd1;
+  assign pick_idle = first_from(grant_nonzero, grant_next);
+  assign pick_sent = first_from(grant_after_send, start_sent);
+  assign grant_start = grant_send ? start_sent : grant_next;
+  assign grant_pick = grant_send ? pick_sent[2:0] : pick_idle[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -493,16 +598,18 @@ module sfb_ingress (
       offer_slot <= '0;
       grant_next <= '0;
     end else begin
-      offer_valid <= |grant_nonzero;
+      offer_valid <= grant_send ? pick_sent[3] : pick_idle[3];
       offer_slot <= grant_pick;
       grant_next <= grant_start;
     end
   end
 
   // No grant leaves in a cycle that reloads the grant counts, so a slot never
-  // gets more than its 128 credits a unit.
-  assign grant_send = !return_valid && offer_valid && slot_enable[offer_slot]
-                      && run && sw_ready && !restart_all && !enable_rise[offer_slot];
+  // gets more than its 128 credits a unit. A reload comes when sw_ready rises
+  // or the slot is enabled, so the link and the slot must both have been up
+  // for a cycle.
+  assign grant_send = !return_valid && offer_valid && run && sw_ready && link_ready
+                      && slot_enable[offer_slot] && enable_q[offer_slot];
   assign credit_send = return_valid || grant_send;
   assign credit_slot = return_valid ? return_slot : offer_slot;
 
@@ -514,6 +621,19 @@ module sfb_ingress (
     end else begin
       sw_credit_valid <= credit_send;
       sw_credit_slot <= credit_send ? credit_slot : 3'd0;
+    end
+  end
+
+  // sample counts, for the unit order
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (enable_rise[s] || clear_queues) begin
+        count_next[3*s +: 3] = '0;
+      end else if (spend && (slot2 == 3'(s))) begin
+        count_next[3*s +: 3] = sample_count[3*s +: 3] + 3'd1;
+      end else begin
+        count_next[3*s +: 3] = sample_count[3*s +: 3];
+      end
     end
   end
 
@@ -542,11 +662,7 @@ module sfb_ingress (
           grant_left[11*s +: 11] <= grant_left[11*s +: 11] - 11'd1;
         end
 
-        if (enable_rise[s] || clear_queues) begin
-          sample_count[3*s +: 3] <= '0;
-        end else if (spend && (slot2 == 3'(s))) begin
-          sample_count[3*s +: 3] <= sample_count[3*s +: 3] + 3'd1;
-        end
+        sample_count[3*s +: 3] <= count_next[3*s +: 3];
       end
     end
   end
@@ -602,10 +718,14 @@ module sfb_ingress (
     end
   end
 
+  // The MBIST clear comes with the link down and nothing in flight, which
+  // the grant, write and underflow logic above rely on.
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!clear_queues || (!sw_ready && !take2 && !l1_active));
+      assert (lq_level == occupancy);
       for (int u = 0; u < 8; u++) begin
-        assert (!pop_now[u] || (lq_level[8*u +: 8] != 8'd0));
+        assert (!pop_now[u] || (occupancy[8*u +: 8] != 8'd0));
       end
     end
   end

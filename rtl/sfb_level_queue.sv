@@ -47,6 +47,24 @@ module sfb_level_queue #(
     if (LEAF) begin : g_leaf
       logic [7:0] write_ptr [2];
       logic [7:0] read_ptr [2];
+      logic       read_step;            // read pointer moves one cycle after its read
+      logic       read_step_unit;
+      logic [7:0] read_next [2];
+
+      // A read request comes from ingress late in the cycle, so the read
+      // pointer steps one cycle after the access and the step still in
+      // flight is added back for the address and the occupancy.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_step <= 1'b0;
+          read_step_unit <= 1'b0;
+        end else if (clear) begin
+          read_step <= 1'b0;
+        end else begin
+          read_step <= rd_en;
+          read_step_unit <= rd_unit;
+        end
+      end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,16 +81,23 @@ module sfb_level_queue #(
           if (wr_en) begin
             write_ptr[wr_unit] <= write_ptr[wr_unit] + 8'd1;
           end
-          if (rd_en) begin
-            read_ptr[rd_unit] <= read_ptr[rd_unit] + 8'd1;
+          if (read_step) begin
+            read_ptr[read_step_unit] <= read_ptr[read_step_unit] + 8'd1;
           end
         end
       end
 
+      always_comb begin
+        for (int unit = 0; unit < 2; unit++) begin
+          read_next[unit] = read_ptr[unit] + 8'(read_step && (read_step_unit == 1'(unit)));
+        end
+      end
+
+      // The occupancy counts a write from the cycle of its request.
       assign write_addr = {wr_unit, write_ptr[wr_unit][6:0]};
-      assign read_addr = {rd_unit, read_ptr[rd_unit][6:0]};
-      assign level[7:0] = write_ptr[0] - read_ptr[0];
-      assign level[15:8] = write_ptr[1] - read_ptr[1];
+      assign read_addr = {rd_unit, read_next[rd_unit][6:0]};
+      assign level[7:0] = write_ptr[0] + 8'(wr_en && !wr_unit) - read_next[0];
+      assign level[15:8] = write_ptr[1] + 8'(wr_en && wr_unit) - read_next[1];
     end else begin : g_level
       assign write_addr = wr_addr;
       assign read_addr = rd_addr;
