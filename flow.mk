@@ -35,9 +35,13 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_HOOKS) $(FLO
 
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement.
+# Timing repair at placement, as ORFS's place_repair_timing step, becomes the
+# placed database that the clock tree starts from.
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_HOOKS) $(FLOW_CONFIG)
 	$(ORFS) clean_place
 	$(ORFS) place
+	$(ORFS) place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 
 # Cell counts, utilisation and slow-corner slack of the placed database
 place-report: $(FLOW_RESULTS)/3_place.odb
