@@ -53,3 +53,14 @@ ties and repair buffers, without fill; area is standard-cell area.
      - 0.886
      - 45,442
      - :doc:`outline_52`
+   * - place-long-paths
+     - 7d33452 with the first outline
+     - 3_place, before timing repair
+     - -1.06
+     - -57.3
+     - -0.672 / -0.273
+     - not run
+     - not run
+     - 0.830
+     - 42,086
+     - :doc:`long_paths`

@@ -1,0 +1,191 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``sfb_tb`` (``tb/sfb_tb.sv``), with its reference model and schedule builder in
+``tb/sfb_tb_pkg.sv``. The bench was written from :doc:`architecture` and
+:doc:`interface` alone and never looks inside the design. It runs under
+Verilator from the project's root, once for each run in the table below, and
+a run passes when its last line is ``BENCH PASS``.
+
+Bench
+-----
+
+The bench drives the block the way the switch, the formatter and the host
+would, and checks every output in every cycle where the specification defines
+it.
+
+- The register driver is a host on cfg_clk (40 ns) with the four-phase
+  handshake of :doc:`interface`. A monitor checks that reg_ack rises only for
+  a request, falls only after it, and that reg_rdata holds while reg_ack is
+  high.
+- The switch model keeps a credit pool for each slot and sends a sample only
+  with a credit and while sw_ready is high. Each slot is offered in as many
+  cycles of a round as it has units, at fixed positions, so every queue runs
+  at its full rate and the link carries one sample a cycle. The switch waits
+  until its initial grants have arrived before it sends, which keeps slots
+  from starting on a single sample. It stops a slot only at a whole round of
+  that slot and zeroes every pool while sw_ready is low.
+- The schedule loader writes every entry of the three shadow tables through
+  SCHED_PTR and SCHED_DATA and swaps, at once while run is 0 or at a frame
+  boundary while run is 1. Tables are built for any slot configuration,
+  in the standard order or with a new legal order in every round.
+- The scoreboard is the reference model in SystemVerilog. It is fed with the
+  samples that the switch actually delivered for each slot, the start rounds
+  read back from SLOT_START, the underflow gaps that a run forces on purpose
+  (their length read from SLOT_UNDERFLOW), and the tables that were active. It
+  computes every east-port sample by output index, counted from the first
+  fmt_valid after run is set, and compares it and fmt_sof bit for bit.
+
+A swap while running takes effect at a frame boundary that the bench cannot
+see. The scoreboard applies it at the last boundary before a ROUND read made
+just after CTRL.swap has cleared. That read lies after the real swap and
+before any changed slot is enabled again, and in between the changed units
+carry only zeros, so both choices give the same outputs.
+
+Checks made in every run:
+
+- every fmt sample and fmt_sof against the scoreboard, fmt_valid low while run
+  is 0, high without a gap from its first cycle until run is cleared, and
+  rising within 200 cycles of the run write;
+- for each slot, credits received minus samples sent never above the entries
+  of its units, and equal to them again once the slot has drained;
+- no credit while sw_ready is low, none while run is 0 (16 cycles after the
+  write that clears run, for returns of reads already made), and none for a
+  slot that holds no entries;
+- sw_ready high outside reset and MBIST, and up within 4 cycles of the
+  release of core_rst_n;
+- sw_ready, sw_credit_valid and fmt_valid low during core reset, from the
+  second core_clk edge after it is asserted;
+- SLOT_UNDERFLOW zero for every slot before it is stopped, unless an underflow
+  was forced, and ERROR zero at the end, unless a run expects a bit;
+- a watchdog of 4 ms of simulated time and a limit of 200 cfg_clk cycles on
+  every register access.
+
+Reference model
+---------------
+
+``model/sfb_model.py`` is the index-domain behaviour of :doc:`architecture`:
+ingress gain with rounding and saturation, the bit-reversed spreading of wide
+slots over their units, leaf streams per round with start rounds and zero
+rounds, the three levels with their base indices, lags and per-child state,
+the combiners with rotation at m = 2J + p, rounding half up and saturation, and
+forward mode. The coefficients come from ``model/coefficients.py``, the same
+ones that ``rtl/sfb_pkg.sv`` carries. ``standard_schedule`` builds the three
+tables of a legal schedule for a slot configuration, with the lags of the
+Schedules table and, on request, a random legal order in every round.
+
+The scoreboard in ``tb/sfb_tb_pkg.sv`` is the same algorithm written again in
+SystemVerilog. ``model/gen_vectors.py`` ties the two together. It writes four
+vector files into ``tests/cases`` from the Python model, each with its slots,
+samples, start rounds, underflow gaps, tables and expected outputs:
+
+=====================  =====================================================
+file                   case
+=====================  =====================================================
+model_8x1.hex          eight one-unit slots, gains from 17 to 1023 (ingress
+                       and combiner saturation), one underflow gap
+model_mixed.hex        widths 1, 1, 2, 4, a random legal order in each of
+                       three rounds, gaps on the two- and four-unit slots
+model_wide8.hex        one eight-unit slot at gain 1500, one gap
+model_swap.hex         8x1 swapped to 1, 1, 2, 4 at a frame boundary while
+                       slots 0 and 1 run through
+=====================  =====================================================
+
+The ``+test=model`` run loads each file, computes the outputs with the
+scoreboard and requires every one to match. It also builds the unshuffled
+tables with the bench's own builder and compares them with the model's. The
+files are generated for the package's HB_TAPS and must be regenerated with
+``python3 model/gen_vectors.py`` when it changes; the run fails on a file made
+for another length.
+
+Runs
+----
+
+Each run is short (all of them take about 2 s of CPU together on the RTL).
+The design review cases (DR-n, SR-n) are those of :doc:`design_review`.
+
+=====================  ==========================================================  ==================
+run                    what it checks                                              covers
+=====================  ==========================================================  ==================
+``+test=workload``     eight one-unit slots, full-scale random data at gain 32,    throughput target,
+                       every queue at its full rate for 1,000 rounds. Prints       peak power
+                       ``FIGURE samples_per_cycle`` over that window, and
+                       ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the
+                       power window. No underflow, every output compared.
+``+test=mixed``        widths 1, 1, 2, 4 with gains up to 700, a new legal order   SR-4
+                       in each of three rounds, 300 rounds at full rate
+``+test=wide8``        one eight-unit slot at gain 1500 (ingress saturation),      SR-1
+                       an underflow forced with three samples of a round queued
+``+test=reconfig``     8x1 to 1, 1, 2, 4 and back to 8x1 in traffic, slots 0       DR-5, SR-2, SR-3
+                       and 1 running throughout. Stopped slots drain beside
+                       running ones, DRAINED rises no earlier than 64 rounds
+                       after the last read and stays low for running units,
+                       pools come back full, a narrowed slot and added slots get
+                       exactly 128 credits a unit, swaps while running.
+``+test=core_reset``   core reset in traffic and in a register write, in a read,   DR-1, DR-3, SR-6
+                       and with a request in the first cfg_clk cycle after
+                       release. Samples offered through reset and right after
+                       it are ignored, then dropped with ERROR.no_credit. Every
+                       register reads its reset value, table a is active again,
+                       and traffic after reload and swap matches the model.
+``+test=cfg_reset``    cfg reset after the core saw a write (done, never           DR-3
+                       acknowledged), before it saw one (not done), and while
+                       idle, each followed by an access in the first cycle
+                       after release. Traffic runs on unharmed.
+``+test=quiet``        no credit and no fmt_valid for 1,000 cycles after reset;    DR-2
+                       reset values, unused addresses, read-only registers,
+                       field widths, SCHED_PTR increment and wrap, ERROR write
+                       one to clear; a run with nothing enabled gives zeros, no
+                       credits and a steady ROUND; FRAME refused while running.
+``+test=mbist``        MBIST on all 12 macros passes; runs at least 2,560          DR-4, SR-5
+                       cycles; shadow writes, run and a second start refused
+                       while busy; start refused in traffic with the traffic
+                       unharmed; MBIST after run was cleared with the leaf
+                       queues full, then exactly 128 credits a slot and traffic
+                       against the model.
+``+test=credit``       no credit while run is 0; a sample with no credit is        DR-1, SR-2
+                       dropped; full rate with a switch that uses only four
+                       credits a unit (no underflow, no gap between a slot's
+                       credits above 12 cycles); a two-unit slot narrowed to
+                       one and a slot added beside it; a slot enabled again
+                       before its full queue drained gives ERROR.leaf_full.
+``+test=review``       widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
+                       order in each of 32 rounds; underflows forced in the        DR-5
+                       middle of a round of the four- and two-unit slots; a
+                       lone two-unit slot drains; a shadow write while a swap
+                       is pending is refused and changes nothing.
+``+test=model``        the scoreboard against the Python model's vectors           all model rules
+=====================  ==========================================================  ==================
+
+In gate-level runs sign-off fills the memories and the bench's uninitialised
+variables at random. The bench initialises all of its own state and judges no
+output before reset.
+
+MBIST failure
+-------------
+
+``tests/cases/sram_2p_stuck_bit.v`` is a model of the two-port macro, written
+from its datasheet, in which data bit 13 of every word is stuck at 0. With it
+in place of the kit's model the ``+test=mbist`` run must fail, because STATUS
+then shows no pass and MBIST_FAIL is not zero. Sign-off plants it as a fault.
+
+Not checked
+-----------
+
+- fmt_i, fmt_q and sw_credit_slot in cycles without their valid, which the
+  specification leaves open, and test_scan_out, which the netlist drives from
+  its scan chains.
+- The exact latencies: the cycle of a leaf read is not visible, so the 4-cycle
+  credit bound is checked only through a slot's longest gap between credits
+  and through full rate with four credits a unit.
+- Which frame boundary a swap while running takes. A swap between tables that
+  differ for a running slot is not run, since only unchanged entries are
+  hitless.
+- Underflow counts near saturation, ROUND wrapping, FRAME_LEN values other
+  than 8, 16, 24 and 256, HB_TAPS other than the package's value, and
+  test_mode and scan, which have their own scripts.
+- The MBIST fail path of the single-port macros and the order of the March
+  elements, beyond the run's length.
+- The stale filter state left when run is cleared in traffic. After MBIST
+  in ``+test=mbist`` the first 64 rounds of outputs are not compared.

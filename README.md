@@ -20,14 +20,14 @@ table and a record of each run.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` |
-| setup, slow corner, both modes | >= 0 ns | not yet routed | |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), 7d33452 |
+| setup, slow corner, both modes | >= 0 ns | not routed; placed, before repair: -1.06 ns (func) | place-long-paths, 7d33452 |
 | hold, slow and fast, both modes | >= 0 ns | not yet routed | |
 | static IR drop at 1.25 x peak, per rail | 24 mV | not yet routed | |
 | strap and via current at 1.25 x peak | < 70% of LEF DC limit | not yet routed | |
-| utilisation at the frozen outline | 52% | not frozen | |
-| MBIST on all 12 macros, final netlist | pass | RTL only | bench `+test=mbist` |
-| placed cells (plan) | about 32,000 | 45,424 at HB_TAPS = 11 | place-hb11, fe22545 |
+| utilisation at the frozen outline | 52% | not frozen; 52.0% at the present outline | place-outline52, f6ed414 |
+| MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), 7d33452 |
+| placed cells (plan) | about 32,000 | 42,086 at HB_TAPS = 11 | place-long-paths, 7d33452 |
 
 ## Tools
 
