@@ -12,6 +12,7 @@ help:
 	@echo "make place          flow through placement"
 	@echo "make early          early sign-off on the placed database"
 	@echo "make check-floorplan floorplan and scan targets on the placed database"
+	@echo "make signoff        the whole flow to GDS, the whole sign-off and own checks"
 	@echo "make ci             everything CI runs"
 
 # GENERATED RTL
@@ -32,6 +33,7 @@ function:
 
 include flow.mk
 include checks.mk
+include backend.mk
 
 # CI
 ci:

@@ -1,0 +1,94 @@
+# SETTINGS
+# flow.mk sets FLOW_CONFIG, FLOW_RESULTS, FLOW_SDC and ORFS.
+CTS_HOOKS      := $(wildcard flow/scripts/cts_*.tcl)
+ROUTE_HOOKS    := $(wildcard flow/scripts/route_*.tcl)
+VIEWS_DIR      := $(CURDIR)/build/views
+VIEWS_RUN      := VIEWS_DIR=$(VIEWS_DIR) $(ORFS) run
+VIEWS_NAME     := baldachin_sfb
+SIGNOFF_CONFIG ?= signoff/baldachin_sfb.toml
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    := build/signoff/baldachin_sfb
+SIGNOFF_LOGS   := build/signoff/logs
+SIGNOFF_CHECKS := check-floorplan check-scan check-reset-x check-power-grid check-sram-clock
+
+.PHONY: cts grt route finish views signoff signoff-run
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
+
+# CLOCK TREE
+# Register tree, early SRAM branch, port budgets from the tree, then setup
+# and hold repair at both corners.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC) $(FLOW_CONFIG)
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+# ROUTING
+# Global route with its repair and antenna diodes, then detailed route and
+# fill. ORFS rebuilds the detailed stages whenever the global route is newer.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS) $(FLOW_CONFIG)
+	$(ORFS) clean_route
+	$(ORFS) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) route
+
+# FINISH
+# Final database and netlist, extraction and report, GDS.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+# HAND-OFF VIEWS
+VIEWS := $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v \
+  $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef) \
+  $(foreach mode,func shift,$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode).sdc)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(FLOW_RESULTS)/6_final.odb flow/scripts/views_lef.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lef.tcl RUN_LOG_NAME_STEM=7_views_lef
+
+$(foreach corner,slow typ fast,$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef) &: $(FLOW_RESULTS)/6_final.odb flow/scripts/views_spef.tcl
+	mkdir -p $(VIEWS_DIR)/work
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_spef.tcl RUN_LOG_NAME_STEM=7_views_spef
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: flow/sdc/%.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_slow.spef flow/scripts/views_sdc.tcl
+	VIEWS_MODE=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc_$*
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc flow/scripts/views_lib.tcl
+	VIEWS_CORNER=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lib.tcl RUN_LOG_NAME_STEM=7_views_lib_$*
+
+# SIGN-OFF
+# The whole flow to GDS and the views, then the sign-off command and our own
+# checks. Every step runs even after another fails, each into its own log,
+# and the target fails if any step did.
+signoff: finish views
+	mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; : > $(SIGNOFF_LOGS)/summary.txt; \
+	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	  echo "running $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-4s  %-16s  %s\n' $$verdict $$step "$$(grep -v '^make' $(SIGNOFF_LOGS)/$$step.log | tail -n 1)" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) sign-off steps failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)

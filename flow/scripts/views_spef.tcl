@@ -1,0 +1,47 @@
+# PARASITICS BY CORNER
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Every stage sources the platform's setRC.tcl, which leaves its own cut
+# resistances in the database. Extraction takes the technology LEF's, as
+# sign-off does.
+set lef [open $::env(TECH_LEF)]
+set layer ""
+set cut 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "$layer: $ohms ohm a cut"
+  }
+}
+close $lef
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set nominal $::env(VIEWS_DIR)/work/nominal.spef
+write_spef $nominal
+
+# The kit's rules are nominal only. Slow takes 12% more capacitance and fast
+# 12% less, the spread of the kit's max and min rule sets. Instance names
+# hold a slash (u_lq0.u_sram/u_ram), so the divider becomes a bar and a
+# reader takes every name as flat.
+set spef [open $nominal]
+set header {}
+while {[gets $spef line] >= 0 && [llength $header] < 100} {
+  lappend header $line
+}
+close $spef
+foreach expected {{*C_UNIT 1 PF} {*DIVIDER /}} {
+  if {$expected ni $header} {
+    error "$nominal has no line '$expected' in its header"
+  }
+}
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+  exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" -e {0,/^\*DIVIDER \//s//*DIVIDER |/} \
+    $nominal > $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  puts "$corner: capacitance times $scale"
+}
