@@ -104,15 +104,15 @@ module sfb_hb_engine
   // plus 2**16, and a negated row as its inverse, which is minus the value
   // minus one. This row takes both offsets back out, so no row needs sign
   // extension.
-  function automatic logic [SUM_BITS-1:0] offset_row();
+  function automatic logic [SUM_BITS-1:0] offset_row(input int digits);
     logic [SUM_BITS-1:0] value;
-    digit_t              digit;
+    logic [16:0]         digit;   // {coef, shift, minus}
     value = '0;
-    for (int t = 0; t < DIGITS; t++) begin
+    for (int t = 0; t < digits; t++) begin
       digit = digit_of(t);
-      value = value - (SUM_BITS'(1) << (PRE_BITS - 1 + int'(digit.shift)));
-      if (digit.minus) begin
-        value = value + (SUM_BITS'(1) << int'(digit.shift));
+      value = value - (SUM_BITS'(1) << (PRE_BITS - 1 + int'(digit[8:1])));
+      if (digit[0]) begin
+        value = value + (SUM_BITS'(1) << int'(digit[8:1]));
       end
     end
     return value;
@@ -138,7 +138,7 @@ module sfb_hb_engine
   endfunction
 
   localparam int DEPTH = tree_depth();
-  localparam logic [SUM_BITS-1:0] OFFSET = offset_row();
+  localparam logic [SUM_BITS-1:0] OFFSET = offset_row(DIGITS);
 
   // INPUT CAPTURE
 
@@ -346,11 +346,15 @@ module sfb_hb_engine
 
     if (level == 0) begin : g_digits
       for (genvar t = 0; t < DIGITS; t++) begin : g_digit
-        localparam digit_t DIGIT = digit_of(t);
-        localparam logic [PRE_BITS-1:0] FLIP = DIGIT.minus ? {1'b0, {PRE_BITS - 1{1'b1}}} : {1'b1, {PRE_BITS - 1{1'b0}}};
+        // Fields are sliced from the packed digit, since Icarus reads a
+        // struct member of a parameter as a hierarchical reference.
+        localparam logic [16:0] DIGIT = digit_of(t);   // {coef, shift, minus}
+        localparam int COEF = int'(DIGIT[16:9]);
+        localparam int SHIFT = int'(DIGIT[8:1]);
+        localparam logic [PRE_BITS-1:0] FLIP = DIGIT[0] ? {1'b0, {PRE_BITS - 1{1'b1}}} : {1'b1, {PRE_BITS - 1{1'b0}}};
 
         for (genvar rail = 0; rail < 2; rail++) begin : g_rail
-          assign row[rail][t] = SUM_BITS'(pre_sum[rail][int'(DIGIT.coef)] ^ FLIP) << DIGIT.shift;
+          assign row[rail][t] = SUM_BITS'(pre_sum[rail][COEF] ^ FLIP) << SHIFT;
         end
       end
 
