@@ -64,3 +64,14 @@ ties and repair buffers, without fill; area is standard-cell area.
      - 0.830
      - 42,086
      - :doc:`long_paths`
+   * - place-a071add
+     - a071add
+     - 3_place after timing repair; global route on it
+     - -0.014
+     - -0.014
+     - +0.004 / +0.001
+     - 0
+     - not run
+     - 0.841
+     - 42,819
+     - :doc:`placed_a071add`

@@ -11,6 +11,8 @@ SystemVerilog RTL to GDS with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Placed layout](runs/layout.png)
 
+The picture is the placed database of run place-a071add (runs/placed_a071add.rst).
+
 The design is **not signed off**: see the table and signoff/pending.
 
 ## Targets
@@ -20,14 +22,17 @@ table and a record of each run.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), 7d33452 |
-| setup, slow corner, both modes | >= 0 ns | not routed; placed, before repair: -1.06 ns (func) | place-long-paths, 7d33452 |
-| hold, slow and fast, both modes | >= 0 ns | not yet routed | |
-| static IR drop at 1.25 x peak, per rail | 24 mV | not yet routed | |
-| strap and via current at 1.25 x peak | < 70% of LEF DC limit | not yet routed | |
-| utilisation at the frozen outline | 52% | not frozen; 52.0% at the present outline | place-outline52, f6ed414 |
-| MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), 7d33452 |
-| placed cells (plan) | about 32,000 | 42,086 at HB_TAPS = 11 | place-long-paths, 7d33452 |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), a071add |
+| setup, slow corner, both modes | >= 0 ns | not routed; placed, ideal clocks: -0.014 ns (func) | place-a071add, a071add |
+| hold, slow and fast, both modes | >= 0 ns | not routed; placed, ideal clocks: +0.004 / +0.001 ns (func) | place-a071add, a071add |
+| static IR drop at 1.25 x peak, per rail | 24 mV | not measured: no routed database | |
+| strap and via current at 1.25 x peak | < 70% of LEF DC limit | not measured: no routed database | |
+| utilisation at the frozen outline | 52% | not frozen; 50.5% at the present outline | place-a071add, a071add |
+| MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), a071add |
+| placed cells (plan) | about 32,000 | 42,819 at HB_TAPS = 11 | place-a071add, a071add |
+| global route overflow (plan, DR-6) | 0 | 0 on the placed database, before the clock tree | place-a071add, a071add |
+| bench runs | all pass | 8 of 11; credit, core_reset and quiet open in signoff/pending | make bench, a071add |
+| mutants | 85% of 30, 70% of 20 | 70% and 90% (18 of 20), on a draw with the credit run left out | runs/README.rst |
 
 ## Tools
 
