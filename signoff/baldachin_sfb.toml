@@ -54,3 +54,8 @@ reason = "held while the request or acknowledge level that qualifies them is sta
 scheme = "static"
 from = ["test_mode", "test_scan_en", "test_scan_in"]
 reason = "test pins, held at 0 in functional operation"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/mbist_stuck_bit.patch"
+fails = "bench:run/test=mbist"
