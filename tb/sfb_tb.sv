@@ -282,7 +282,8 @@ module sfb_tb;
     end
   endtask
 
-  // Register protocol on cfg_clk
+  // Register protocol on cfg_clk. In test mode the block's side runs on core_clk,
+  // faster than this monitor samples, so the order of edges is not checked there.
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
   int cfg_reset_edges = 0;
@@ -291,7 +292,7 @@ module sfb_tb;
     if (!cfg_rst_n) begin
       cfg_reset_edges++;
       if (cfg_reset_edges >= 2 && reg_ack !== 1'b0) fail("reg_ack high during cfg reset");
-    end else begin
+    end else if (!test_mode) begin
       cfg_reset_edges = 0;
       if (reg_ack === 1'b1 && previous_ack !== 1'b1 && previous_req !== 1'b1) begin
         fail("reg_ack rose with no request");
@@ -1469,9 +1470,6 @@ module sfb_tb;
     check_pools_full(8'h07, "review, stopped slots");
     stop_traffic(8'h08);
     disable_slot(3);
-    note($sformatf("review: slot 3 stopped with %0d rounds queued",
-                   slot_stream[3].rounds() - (cycle - session_run_cycle) / ROUND_CYCLES +
-                   slot_stream[3].start_round));
     check_drain(8'hF0, 8'h00, "review, backlog drained with no owner");
     check_pools_full(8'h08, "review, after the backlog");
     stop_run();

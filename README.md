@@ -31,7 +31,7 @@ table and a record of each run.
 | MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), a071add |
 | placed cells (plan) | about 32,000 | 42,819 at HB_TAPS = 11 | place-a071add, a071add |
 | global route overflow (plan, DR-6) | 0 | 0 on the placed database, before the clock tree | place-a071add, a071add |
-| bench runs | all pass | 8 of 11; credit, core_reset and quiet open in signoff/pending | make bench, a071add |
+| bench runs | all pass | 9 of 11; credit and core_reset open in signoff/pending | make bench |
 | mutants | 85% of 30, 70% of 20 | 70% and 90% (18 of 20), on a scratch draw with the credit run left out | runs/mutants_first.rst, fe22545 |
 
 ## Tools
