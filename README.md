@@ -22,7 +22,7 @@ table and a record of each run.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), a071add |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), e73c689 |
 | setup, slow corner, both modes | >= 0 ns | not routed; placed, ideal clocks: -0.014 ns (func) | place-a071add, a071add |
 | hold, slow and fast, both modes | >= 0 ns | not routed; placed, ideal clocks: +0.004 / +0.001 ns (func) | place-a071add, a071add |
 | static IR drop at 1.25 x peak, per rail | 24 mV | not measured: no routed database | |
@@ -31,7 +31,7 @@ table and a record of each run.
 | MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), a071add |
 | placed cells (plan) | about 32,000 | 42,819 at HB_TAPS = 11 | place-a071add, a071add |
 | global route overflow (plan, DR-6) | 0 | 0 on the placed database, before the clock tree | place-a071add, a071add |
-| bench runs | all pass | 9 of 11; credit and core_reset open in signoff/pending | make bench |
+| bench runs | all pass | 9 of 11; credit and core_reset open in signoff/pending | make bench, e73c689 |
 | mutants | 85% of 30, 70% of 20 | 70% and 90% (18 of 20), on a scratch draw with the credit run left out | runs/mutants_first.rst, fe22545 |
 
 ## Tools
