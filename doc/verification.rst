@@ -47,7 +47,7 @@ Checks made in every run:
 
 - every fmt sample and fmt_sof against the scoreboard, fmt_valid low while run
   is 0, high without a gap from its first cycle until run is cleared, and
-  rising within 200 cycles of the run write;
+  rising within 200 cycles of the acknowledge of the run write;
 - for each slot, credits received minus samples sent never above the entries
   of its units, and equal to them again once the slot has drained;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
@@ -102,33 +102,42 @@ for another length.
 Runs
 ----
 
-Each run is short (all of them take about 2 s of CPU together on the RTL).
-The design review cases (DR-n, SR-n) are those of :doc:`design_review`.
+Each run is short. All eleven take about 2 s of CPU together on the RTL. The
+design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
+gap pauses the switch for one slot part of the way into a round of that slot,
+so the slot underflows with some of its units filled. The gap is given to the
+scoreboard after the last whole round sent, with its length from
+SLOT_UNDERFLOW, which must lie between the pause and the pause plus two
+rounds. Over the runs every slot number gets a forced gap.
 
 =====================  ==========================================================  ==================
 run                    what it checks                                              covers
 =====================  ==========================================================  ==================
-``+test=workload``     eight one-unit slots, full-scale random data at gain 32,    throughput target,
+``+test=workload``     eight one-unit slots, full-scale random data at gain 36,    throughput target,
                        every queue at its full rate for 1,000 rounds. Prints       peak power
                        ``FIGURE samples_per_cycle`` over that window, and
                        ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the
                        power window. No underflow, every output compared.
-``+test=mixed``        widths 1, 1, 2, 4 with gains up to 700, a new legal order   SR-4
-                       in each of three rounds, 300 rounds at full rate
+``+test=mixed``        widths 1, 1, 2, 4 with gains up to 700, a new legal order   SR-1, SR-4
+                       in each of three rounds, full rate, a forced gap on every
+                       slot one sample into a round
 ``+test=wide8``        one eight-unit slot at gain 1500 (ingress saturation),      SR-1
-                       an underflow forced with three samples of a round queued
+                       forced gaps with three and with six samples of a round
+                       queued
 ``+test=reconfig``     8x1 to 1, 1, 2, 4 and back to 8x1 in traffic, slots 0       DR-5, SR-2, SR-3
                        and 1 running throughout. Stopped slots drain beside
                        running ones, DRAINED rises no earlier than 64 rounds
-                       after the last read and stays low for running units,
-                       pools come back full, a narrowed slot and added slots get
-                       exactly 128 credits a unit, swaps while running.
+                       after a unit's last read and stays low for running
+                       units, pools come back full, a narrowed slot and added
+                       slots get exactly 128 credits a unit, swaps while
+                       running, forced gaps on slots 0 to 7.
 ``+test=core_reset``   core reset in traffic and in a register write, in a read,   DR-1, DR-3, SR-6
                        and with a request in the first cfg_clk cycle after
                        release. Samples offered through reset and right after
                        it are ignored, then dropped with ERROR.no_credit. Every
-                       register reads its reset value, table a is active again,
-                       and traffic after reload and swap matches the model.
+                       register reads its reset value and table a is active
+                       again. After reload and swap a new configuration with
+                       units that belong to no slot runs against the model.
 ``+test=cfg_reset``    cfg reset after the core saw a write (done, never           DR-3
                        acknowledged), before it saw one (not done), and while
                        idle, each followed by an access in the first cycle
@@ -137,7 +146,8 @@ run                    what it checks                                           
                        reset values, unused addresses, read-only registers,
                        field widths, SCHED_PTR increment and wrap, ERROR write
                        one to clear; a run with nothing enabled gives zeros, no
-                       credits and a steady ROUND; FRAME refused while running.
+                       credits and a steady ROUND; FRAME refused while running;
+                       a register access and a core reset in test mode.
 ``+test=mbist``        MBIST on all 12 macros passes; runs at least 2,560          DR-4, SR-5
                        cycles; shadow writes, run and a second start refused
                        while busy; start refused in traffic with the traffic
@@ -148,13 +158,18 @@ run                    what it checks                                           
                        dropped; full rate with a switch that uses only four
                        credits a unit (no underflow, no gap between a slot's
                        credits above 12 cycles); a two-unit slot narrowed to
-                       one and a slot added beside it; a slot enabled again
-                       before its full queue drained gives ERROR.leaf_full.
+                       one and a slot added beside it; a unit filled while run
+                       is 0 is not drained, and its slot enabled again before
+                       it drained gives ERROR.leaf_full.
 ``+test=review``       widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
-                       order in each of 32 rounds; underflows forced in the        DR-5
-                       middle of a round of the four- and two-unit slots; a
-                       lone two-unit slot drains; a shadow write while a swap
-                       is pending is refused and changes nothing.
+                       order in each of 32 rounds; forced gaps one, two and        DR-5
+                       three samples into a round of the wide slots; slot 1
+                       stopped beside slot 0, drained and enabled again with
+                       its counts cleared; a shadow write while a swap is
+                       pending refused and without effect; a lone two-unit slot
+                       drains; a four-unit slot stopped with a backlog of
+                       rounds drains with no enabled owner, and its credits
+                       still come back.
 ``+test=model``        the scoreboard against the Python model's vectors           all model rules
 =====================  ==========================================================  ==================
 
@@ -189,3 +204,5 @@ Not checked
   elements, beyond the run's length.
 - The stale filter state left when run is cleared in traffic. After MBIST
   in ``+test=mbist`` the first 64 rounds of outputs are not compared.
+- The reset synchronisers' timing in test mode, beyond sw_ready coming back
+  within 4 cycles.

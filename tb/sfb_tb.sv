@@ -158,6 +158,7 @@ module sfb_tb;
   int send_left[8] = '{default: -1}; // samples still to send, -1 for no limit
   int pause_at[8] = '{default: -1};  // samples offered before a pause, -1 for none
   bit paused[8] = '{default: 1'b0};
+  longint pause_cycle[8] = '{default: 0};
   int offered[8] = '{default: 0};    // samples offered in the current stream
   int link_map[8] = '{default: -1};  // slot offered in each cycle of a round
   int garbage = 0;                   // offers without credit: 1 in every idle cycle, 2 while sw_ready is low
@@ -482,7 +483,10 @@ module sfb_tb;
       pool[s]--;
       offered[s]++;
       if (send_left[s] > 0) send_left[s]--;
-      if (pause_at[s] >= 0 && offered[s] == pause_at[s]) paused[s] = 1'b1;
+      if (pause_at[s] >= 0 && offered[s] == pause_at[s]) begin
+        paused[s] = 1'b1;
+        pause_cycle[s] = cycle;
+      end
     end else if (stray_slot >= 0 && sw_ready === 1'b1 && core_rst_n) begin
       held_valid = 1'b1;
       held_slot = stray_slot;
@@ -842,6 +846,7 @@ module sfb_tb;
     logic [31:0] before_value[8];
     logic [31:0] after_value;
     int samples[8];
+    int paused_rounds[8];
     int gap;
     bit waiting;
     for (int s = 0; s < 8; s++) begin
@@ -862,15 +867,16 @@ module sfb_tb;
       if (!slots[s]) continue;
       paused[s] = 1'b0;
       pause_at[s] = -1;
+      paused_rounds[s] = int'((cycle - pause_cycle[s]) / ROUND_CYCLES);
     end
     traffic_rounds(24);
     for (int s = 0; s < 8; s++) begin
       if (!slots[s]) continue;
       reg_read(SLOT_UNDERFLOW + 8'(s), after_value);
       gap = int'(after_value[15:0]) - int'(before_value[s][15:0]);
-      if (gap < rounds || gap > rounds + 24) begin
-        fail($sformatf("%s: slot %0d counted %0d underflow rounds for a pause of about %0d rounds",
-                       what, s, gap, rounds + 8));
+      if (gap < rounds || gap > paused_rounds[s] + 2) begin
+        fail($sformatf("%s: slot %0d counted %0d underflow rounds for a pause of %0d rounds",
+                       what, s, gap, paused_rounds[s]));
       end
       slot_stream[s].gap_before.push_back(samples[s] / slot_width[s]);
       slot_stream[s].gap_length.push_back(gap);
@@ -910,9 +916,11 @@ module sfb_tb;
   int bases_mixed[8] = '{0, 1, 2, 4, 0, 0, 0, 0};
   int workload_rounds = 1000;
 
-  // Sustained peak workload
+  // Sustained peak workload. Gain 36 is the largest for which no output can saturate:
+  // a level grows a rail by at most 3.01 times (twice the side taps' magnitudes), so
+  // the tree by 27.4 times the ingress peak of 1152.
   task automatic test_workload();
-    int gains[8] = '{32, 32, 32, 32, 32, 32, 32, 32};
+    int gains[8] = '{36, 36, 36, 36, 36, 36, 36, 36};
     longint window_start;
     longint window_end;
     int samples_start;
@@ -1415,34 +1423,37 @@ module sfb_tb;
   // Second review: forced underflow on wide slots, several legal orders, a lone
   // two-unit slot draining, and a shadow write while a swap is pending
   task automatic test_review();
-    int gains[8] = '{64, 64, 100, 80, 0, 0, 0, 0};
+    int widths[8] = '{1, 1, 1, 1, 1, 1, 2, 4};
+    int bases[8] = '{0, 0, 0, 0, 0, 1, 2, 4};
+    int gains[8] = '{0, 0, 0, 0, 64, 64, 100, 80};
     int units[8];
     int unsigned seed = $urandom;
     logic [31:0] data;
 
-    configure(widths_mixed, bases_mixed, gains, 8'h0F, 256, 1'b1, seed);
+    // Slots 4 to 7 carry widths 1, 1, 2, 4 on units 0, 1, 2-3 and 4-7
+    configure(widths, bases, gains, 8'hF0, 256, 1'b1, seed);
     start_run();
-    begin_traffic(8'h0F);
+    begin_traffic(8'hF0);
     traffic_rounds(10);
-    forced_gaps(8'h0A, 2, 6, "review, four-unit slot two samples in");
-    forced_gaps(8'h04, 1, 9, "review, two-unit slot one sample in");
-    forced_gaps(8'h08, 3, 2, "review, four-unit slot three samples in");
+    forced_gaps(8'hA0, 2, 6, "review, slots 5 and 7, two samples into a round");
+    forced_gaps(8'h40, 1, 9, "review, slot 6, one sample into a round");
+    forced_gaps(8'h80, 3, 2, "review, slot 7, three samples into a round");
     traffic_rounds(20);
-    check_gaps(8'h0F, "review, after the gaps");
+    check_gaps(8'hF0, "review, after the gaps");
 
-    // Slot 1 stops beside running slot 0, drains, and is enabled again
-    stop_traffic(8'h02);
-    disable_slot(1);
-    check_drain(8'h02, 8'hFD, "review, slot 1 beside slot 0");
-    check_pools_full(8'h02, "review, slot 1 stopped");
-    zero_pool(1);
-    enable_slot(1, 1, 1, 90);
-    begin_traffic(8'h02);
+    // Slot 5 stops beside running slot 4, drains, and is enabled again
+    stop_traffic(8'h20);
+    disable_slot(5);
+    check_drain(8'h02, 8'hFD, "review, slot 5 beside slot 4");
+    check_pools_full(8'h20, "review, slot 5 stopped");
+    zero_pool(5);
+    enable_slot(5, 1, 1, 90);
+    begin_traffic(8'h20);
     traffic_rounds(20);
-    check_gaps(8'h0F, "review, slot 1 enabled again");
+    check_gaps(8'hF0, "review, slot 5 enabled again");
 
     // Identical shadow, then a swap request and a shadow write while it is pending
-    unit_widths_of(widths_mixed, bases_mixed, 8'h0F, units);
+    unit_widths_of(widths, bases, 8'hF0, units);
     load_schedule(units, 1'b1, seed);
     reg_write(SCHED_PTR, 32'h205);
     for (int k = 0; k < 40; k++) begin
@@ -1460,18 +1471,24 @@ module sfb_tb;
     session_model.add_tables(table_mem[active_table]);
     traffic_rounds(20);
 
-    // Slots 0, 1 and 2 stop, so two-unit slot 2 has no running neighbour. Slot 3
-    // meanwhile takes every link cycle and builds a backlog, and is then stopped
-    // with it queued, which its units drain with no enabled owner.
-    stop_traffic(8'h07);
-    for (int s = 0; s < 3; s++) disable_slot(s);
-    for (int k = 0; k < 8; k++) link_map[k] = 3;
+    // Slots 4, 5 and 6 stop, so two-unit slot 6 has no running neighbour
+    stop_traffic(8'h70);
+    for (int s = 4; s < 7; s++) disable_slot(s);
     check_drain(8'h0F, 8'hF0, "review, lone two-unit slot");
-    check_pools_full(8'h07, "review, stopped slots");
-    stop_traffic(8'h08);
-    disable_slot(3);
-    check_drain(8'hF0, 8'h00, "review, backlog drained with no owner");
-    check_pools_full(8'h08, "review, after the backlog");
+    check_pools_full(8'h70, "review, stopped slots");
+    zero_pool(6);
+    enable_slot(6, 2, 2, 100);
+    begin_traffic(8'h40);
+
+    // Slots 6 and 7 share the link unevenly and build backlogs, then stop with
+    // them queued, which their units drain with no enabled owner
+    for (int k = 0; k < 8; k++) link_map[k] = (k == 1 || k == 4 || k == 7) ? 6 : 7;
+    traffic_rounds(60);
+    stop_traffic(8'hC0);
+    disable_slot(6);
+    disable_slot(7);
+    check_drain(8'hFC, 8'h00, "review, backlogs drained with no owner");
+    check_pools_full(8'hC0, "review, after the backlogs");
     stop_run();
     check_error(32'h0, "review");
   endtask
