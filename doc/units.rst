@@ -106,6 +106,9 @@ port (en, we, addr, wdata[15:0], rdata[15:0]).
 
 The wrappers tie A_DLY and B_DLY to 1 and the bit masks to all ones, and
 hold MEN and BIST_MEN low in the cycle before and after each BIST_EN edge.
+bist_en is registered in the wrapper before it reaches BIST_EN, so the pin
+follows it by two cycles and no enable pin has the controller's flop in its
+cone.
 The collar registers the command next to the macro, writes through port A
 and reads through port B of a two-port macro, and compares the read data in
 a flop.
@@ -113,7 +116,9 @@ a flop.
 ``sfb_mbist``: start (a pulse, already checked by the register file), busy,
 done, pass, fail[11:0], bist_fail[11:0] (the collars' flags, in MBIST_FAIL
 order), hold_ready
-(sw_ready low), clear_queues (a one-cycle pulse at the end), and the command
+(sw_ready low), clear_early (a one-cycle pulse in the cycle before the end,
+which ingress, the sequencer and each leaf queue register locally, so the
+clear itself comes at the end), and the command
 bus bist_en, bist_valid, bist_write, bist_addr, bist_value, bist_clear to all
 twelve wrappers.
 
@@ -121,7 +126,12 @@ Register file
 -------------
 
 ``sfb_regport`` holds the cfg_clk side of the port, the crossing, and the
-core-side register file of :doc:`interface`.
+core-side register file of :doc:`interface`. The enable, width and base of
+each SLOT_CFG are held in ingress, beside the logic that decodes them, and
+are written there by the register file's strobe in the same cycle. A read
+selects within its page in the access cycle and between pages in the next,
+so reg_ack follows a read or a write one core_clk cycle later than the
+access itself.
 
 ======================  ===  ================================================
 port                    dir  meaning
@@ -132,9 +142,8 @@ test_scan_en            in   clock gate test enable
 reg_*                   in   the register port pins; reg_ack, reg_rdata out
 run                     out  CTRL.run
 frame_rounds[4:0]       out  FRAME.rounds
-slot_enable[7:0]        out  SLOT_CFG[s].enable
-slot_width[15:0]        out  log2 of width, 2 bits a slot
-slot_base[23:0]         out  base unit, 3 bits a slot
+slot_write[7:0]         out  write strobe of SLOT_CFG[s]
+slot_fields[5:0]        out  write data [5:0] with the strobe
 slot_gain[87:0]         out  gain, 11 bits a slot
 swap_req                out  one-cycle pulse
 mbist_start             out  one-cycle pulse, only while run is 0 and
@@ -149,6 +158,9 @@ active_table            in   from the sequencer
 mbist_busy, _done,      in   from sfb_mbist
 _pass, _fail[11:0]
 sw_ready                in   from ingress
+slot_enable[7:0]        in   SLOT_CFG[s].enable, held in ingress
+slot_width[15:0]        in   log2 of width, 2 bits a slot, held in ingress
+slot_base[23:0]         in   base unit, 3 bits a slot, held in ingress
 drained[7:0]            in   from ingress
 round[15:0]             in   from the sequencer
 underflow[127:0]        in   16 bits a slot, from ingress

@@ -74,6 +74,8 @@ module baldachin_sfb (
 
   logic         run;
   logic [4:0]   frame_rounds;
+  logic [7:0]   slot_write;
+  logic [5:0]   slot_fields;
   logic [7:0]   slot_enable;
   logic [15:0]  slot_width;
   logic [23:0]  slot_base;
@@ -112,9 +114,8 @@ module baldachin_sfb (
     .reg_rdata     (reg_rdata),
     .run           (run),
     .frame_rounds  (frame_rounds),
-    .slot_enable   (slot_enable),
-    .slot_width    (slot_width),
-    .slot_base     (slot_base),
+    .slot_write    (slot_write),
+    .slot_fields   (slot_fields),
     .slot_gain     (slot_gain),
     .swap_req      (swap_req),
     .mbist_start   (mbist_start),
@@ -129,6 +130,9 @@ module baldachin_sfb (
     .mbist_pass    (mbist_pass),
     .mbist_fail    (mbist_fail),
     .sw_ready      (sw_ready),
+    .slot_enable   (slot_enable),
+    .slot_width    (slot_width),
+    .slot_base     (slot_base),
     .drained       (drained),
     .round         (round),
     .underflow     (underflow),
@@ -143,7 +147,7 @@ module baldachin_sfb (
   // ===================================================================
 
   logic        hold_ready;
-  logic        clear_queues;
+  logic        clear_early;
   logic        bist_en;
   logic        bist_valid;
   logic        bist_write;
@@ -162,7 +166,7 @@ module baldachin_sfb (
     .fail         (mbist_fail),
     .bist_fail    (bist_fail),
     .hold_ready   (hold_ready),
-    .clear_queues (clear_queues),
+    .clear_early  (clear_early),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
@@ -220,7 +224,7 @@ module baldachin_sfb (
     .sched_level    (sched_level),
     .sched_entry    (sched_entry),
     .sched_data     (sched_data),
-    .clear_tables   (clear_queues),
+    .clear_early  (clear_early),
     .swap_pending   (swap_pending),
     .active_table   (active_table),
     .round          (round),
@@ -382,10 +386,12 @@ module baldachin_sfb (
     .sw_credit_valid (sw_credit_valid),
     .sw_credit_slot  (sw_credit_slot),
     .run             (run),
+    .slot_write      (slot_write),
+    .slot_fields     (slot_fields),
+    .slot_gain       (slot_gain),
     .slot_enable     (slot_enable),
     .slot_width      (slot_width),
     .slot_base       (slot_base),
-    .slot_gain       (slot_gain),
     .drained         (drained),
     .underflow       (underflow),
     .started         (started),
@@ -393,7 +399,7 @@ module baldachin_sfb (
     .err_no_credit   (err_no_credit),
     .err_leaf_full   (err_leaf_full),
     .hold_ready      (hold_ready),
-    .clear_queues    (clear_queues),
+    .clear_early     (clear_early),
     .l1_active       (l1_active),
     .l1_read         (l1_read),
     .l1_unit         (l1_unit),
@@ -423,7 +429,7 @@ module baldachin_sfb (
     .rd_addr      (8'd0),
     .rd_valid     (lq_rd_valid[0]),
     .rd_data      (lq_rd_data[31:0]),
-    .clear        (clear_queues),
+    .clear_early  (clear_early),
     .level        (lq_level[15:0]),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
@@ -449,7 +455,7 @@ module baldachin_sfb (
     .rd_addr      (8'd0),
     .rd_valid     (lq_rd_valid[1]),
     .rd_data      (lq_rd_data[63:32]),
-    .clear        (clear_queues),
+    .clear_early  (clear_early),
     .level        (lq_level[31:16]),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
@@ -475,7 +481,7 @@ module baldachin_sfb (
     .rd_addr      (8'd0),
     .rd_valid     (lq_rd_valid[2]),
     .rd_data      (lq_rd_data[95:64]),
-    .clear        (clear_queues),
+    .clear_early  (clear_early),
     .level        (lq_level[47:32]),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
@@ -501,7 +507,7 @@ module baldachin_sfb (
     .rd_addr      (8'd0),
     .rd_valid     (lq_rd_valid[3]),
     .rd_data      (lq_rd_data[127:96]),
-    .clear        (clear_queues),
+    .clear_early  (clear_early),
     .level        (lq_level[63:48]),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
@@ -684,7 +690,7 @@ module baldachin_sfb (
     .rd_addr      (l2q_rd_addr),
     .rd_valid     (l2q_rd_valid),
     .rd_data      (l2q_rd_data),
-    .clear        (1'b0),
+    .clear_early  (1'b0),
     .level        (),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),
@@ -710,7 +716,7 @@ module baldachin_sfb (
     .rd_addr      (l3q_rd_addr),
     .rd_valid     (l3q_rd_valid),
     .rd_data      (l3q_rd_data),
-    .clear        (1'b0),
+    .clear_early  (1'b0),
     .level        (),
     .bist_en      (bist_en),
     .bist_valid   (bist_valid),

@@ -13,10 +13,12 @@ module sfb_ingress (
   output logic [2:0]   sw_credit_slot,
 
   input  logic         run,
-  input  logic [7:0]   slot_enable,
-  input  logic [15:0]  slot_width,
-  input  logic [23:0]  slot_base,
+  input  logic [7:0]   slot_write,
+  input  logic [5:0]   slot_fields,
   input  logic [87:0]  slot_gain,
+  output logic [7:0]   slot_enable,
+  output logic [15:0]  slot_width,
+  output logic [23:0]  slot_base,
   output logic [7:0]   drained,
   output logic [127:0] underflow,
   output logic [7:0]   started,
@@ -25,7 +27,7 @@ module sfb_ingress (
   output logic         err_leaf_full,
 
   input  logic         hold_ready,
-  input  logic         clear_queues,
+  input  logic         clear_early,
 
   input  logic         l1_active,
   input  logic         l1_read,
@@ -88,6 +90,63 @@ module sfb_ingress (
       sw_ready <= 1'b0;
     end else begin
       sw_ready <= !hold_ready;
+    end
+  end
+
+  // ===================================================================
+  // SLOT CONFIGURATION
+  // ===================================================================
+
+  // Enable, width and base of SLOT_CFG are held here beside the logic that
+  // decodes them, rather than in the register file in the south band.
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic       slot_clk;
+    logic       enable_field;
+    logic [1:0] width_field;
+    logic [2:0] base_field;
+
+    sfb_clock_gate u_cg_slot (
+      .clk         (clk),
+      .enable      (slot_write[s]),
+      .test_enable (test_scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_field <= 1'b0;
+        width_field <= '0;
+        base_field <= '0;
+      end else begin
+        enable_field <= slot_fields[0];
+        width_field <= slot_fields[2:1];
+        base_field <= slot_fields[5:3];
+      end
+    end
+
+    assign slot_enable[s] = enable_field;
+    assign slot_width[2*s +: 2] = width_field;
+    assign slot_base[3*s +: 3] = base_field;
+  end
+
+  // ===================================================================
+  // CLEAR AND RESTART
+  // ===================================================================
+
+  logic clear_queues;
+  logic restart_all;                      // sw_ready rose or MBIST cleared the queues
+
+  // The MBIST clear and the rise of sw_ready are both known a cycle ahead, so
+  // each comes from a flop here. The keep stops synthesis from merging this
+  // clear with the copies in the other regions.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_queues <= 1'b0;
+      restart_all <= 1'b0;
+    end else begin
+      clear_queues <= clear_early;
+      restart_all <= (!hold_ready && !sw_ready) || clear_early;
     end
   end
 
@@ -180,6 +239,8 @@ module sfb_ingress (
   logic [2:0]  count1;
   logic [2:0]  offset1;
   logic [63:0] occupancy;                 // entries in each leaf, 8 bits a unit
+  logic [63:0] occupancy_stay;            // after this cycle's write, without a read
+  logic [63:0] occupancy_drop;            // after this cycle's write and a read
   logic [7:0]  pop_now;                   // leaf read in this cycle, one bit a unit
   logic        full2;
   logic        credit_ok;
@@ -213,7 +274,20 @@ module sfb_ingress (
 
   // The leaf queues sit too far away to report their occupancy within the
   // cycle, so ingress keeps the same count from its own writes, reads and
-  // clears. It is checked against the queues' count below.
+  // clears. It is checked against the queues' count below. Both results are
+  // formed ahead of the read decision, which arrives late and only selects.
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      if (accept && (unit2 == 3'(u))) begin
+        occupancy_stay[8*u +: 8] = occupancy[8*u +: 8] + 8'd1;
+        occupancy_drop[8*u +: 8] = occupancy[8*u +: 8];
+      end else begin
+        occupancy_stay[8*u +: 8] = occupancy[8*u +: 8];
+        occupancy_drop[8*u +: 8] = occupancy[8*u +: 8] - 8'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
@@ -221,10 +295,10 @@ module sfb_ingress (
       for (int u = 0; u < 8; u++) begin
         if (clear_queues) begin
           occupancy[8*u +: 8] <= '0;
+        end else if (pop_now[u]) begin
+          occupancy[8*u +: 8] <= occupancy_drop[8*u +: 8];
         end else begin
-          occupancy[8*u +: 8] <= occupancy[8*u +: 8]
-                                 + {7'd0, accept && (unit2 == 3'(u))}
-                                 - {7'd0, pop_now[u]};
+          occupancy[8*u +: 8] <= occupancy_stay[8*u +: 8];
         end
       end
     end
@@ -380,7 +454,7 @@ module sfb_ingress (
   // that keep a read behind the write.
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      nonempty_next[u] = occupancy[8*u +: 8] > {7'd0, pop_now[u]};
+      nonempty_next[u] = pop_now[u] ? (occupancy[8*u +: 8] > 8'd1) : (occupancy[8*u +: 8] != 8'd0);
       for (int s = 0; s < 8; s++) begin
         member_next[8*s + u] = owner_valid[u] && (owner[3*u +: 3] == 3'(s));
       end
@@ -525,13 +599,10 @@ module sfb_ingress (
   logic [2:0]  return_slot;
   logic [87:0] grant_left;                // grants still to send, per slot
   logic [7:0]  grant_nonzero;
-  logic [2:0]  grant_pick;
-  logic [2:0]  grant_next;                // first slot to look at
-  logic [2:0]  grant_start;
-  logic        offer_valid;
+  logic [7:0]  next_mask;                 // slots from the first one to look at
+  logic [7:0]  sent_mask;                 // slots after the offer, all if it is slot 7
+  logic [7:0]  offer;                     // one-hot, zero for no offer
   logic [2:0]  offer_slot;
-  logic        ready_rise;
-  logic        restart_all;
   logic        grant_send;
   logic        credit_send;
   logic [2:0]  credit_slot;
@@ -551,65 +622,76 @@ module sfb_ingress (
     end
   end
 
-  assign ready_rise = sw_ready && !link_ready;
-  assign restart_all = ready_rise || clear_queues;
-
   // Grants go round the slots, so every enabled slot gets its first credit
   // within a few cycles. The offer for the next cycle is chosen from the
   // registered counts, leaving out a slot whose last grant goes now. Both
   // choices, with and without a grant in this cycle, are made from flops and
-  // grant_send only picks one.
-  function automatic logic [3:0] first_from(input logic [7:0] candidates, input logic [2:0] start);
-    logic [7:0] rotated;
-    logic [3:0] pick;
-    rotated = 8'({candidates, candidates} >> start);
-    pick = '0;
-    for (int k = 7; k >= 0; k--) begin
-      if (rotated[k]) begin
-        pick = {1'b1, start + 3'(k)};
-      end
+  // grant_send only picks one. The round-robin start is kept as a mask, so a
+  // choice is the lowest candidate at or above the mask, else the lowest.
+  function automatic logic [7:0] first_from(input logic [7:0] candidates, input logic [7:0] mask);
+    logic [7:0] upper;
+    upper = candidates & mask;
+    if (upper != 8'd0) begin
+      return upper & (~upper + 8'd1);
     end
-    return pick;
+    return candidates & (~candidates + 8'd1);
+  endfunction
+
+  // slots above a one-hot choice, all slots after slot 7
+  function automatic logic [7:0] above(input logic [7:0] choice);
+    logic [7:0] mask;
+    logic       below;
+    below = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      mask[k] = choice[7] || below;
+      below = below || choice[k];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] choice);
+    return {|choice[7:4], choice[7] | choice[6] | choice[3] | choice[2], choice[7] | choice[5] | choice[3] | choice[1]};
   endfunction
 
   logic [7:0] grant_last;                 // a single grant left
   logic [7:0] grant_after_send;
-  logic [3:0] pick_idle;                  // {found, slot}
-  logic [3:0] pick_sent;
-  logic [2:0] start_sent;
+  logic [7:0] pick_idle;
+  logic [7:0] pick_sent;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       grant_nonzero[s] = |grant_left[11*s +: 11];
       grant_last[s] = grant_left[11*s +: 11] == 11'd1;
-      grant_after_send[s] = grant_nonzero[s] && !((offer_slot == 3'(s)) && grant_last[s]);
+      grant_after_send[s] = grant_nonzero[s] && !(offer[s] && grant_last[s]);
     end
   end
 
-  assign start_sent = offer_slot + 3'd1;
-  assign pick_idle = first_from(grant_nonzero, grant_next);
-  assign pick_sent = first_from(grant_after_send, start_sent);
-  assign grant_start = grant_send ? start_sent : grant_next;
-  assign grant_pick = grant_send ? pick_sent[2:0] : pick_idle[2:0];
+  assign pick_idle = first_from(grant_nonzero, next_mask);
+  assign pick_sent = first_from(grant_after_send, sent_mask);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
-      offer_slot <= '0;
-      grant_next <= '0;
+      offer <= '0;
+      next_mask <= 8'hff;
+      sent_mask <= 8'hfe;
+    end else if (grant_send) begin
+      offer <= pick_sent;
+      next_mask <= sent_mask;
+      sent_mask <= above(pick_sent);
     end else begin
-      offer_valid <= grant_send ? pick_sent[3] : pick_idle[3];
-      offer_slot <= grant_pick;
-      grant_next <= grant_start;
+      offer <= pick_idle;
+      sent_mask <= above(pick_idle);
     end
   end
+
+  assign offer_slot = encode(offer);
 
   // No grant leaves in a cycle that reloads the grant counts, so a slot never
   // gets more than its 128 credits a unit. A reload comes when sw_ready rises
   // or the slot is enabled, so the link and the slot must both have been up
   // for a cycle.
-  assign grant_send = !return_valid && offer_valid && run && sw_ready && link_ready
-                      && slot_enable[offer_slot] && enable_q[offer_slot];
+  assign grant_send = !return_valid && run && sw_ready && link_ready
+                      && (|(offer & slot_enable & enable_q));
   assign credit_send = return_valid || grant_send;
   assign credit_slot = return_valid ? return_slot : offer_slot;
 
@@ -658,7 +740,7 @@ module sfb_ingress (
           grant_left[11*s +: 11] <= '0;
         end else if (enable_rise[s] || restart_all) begin
           grant_left[11*s +: 11] <= 11'd128 << slot_width[2*s +: 2];
-        end else if (grant_send && (offer_slot == 3'(s))) begin
+        end else if (grant_send && offer[s]) begin
           grant_left[11*s +: 11] <= grant_left[11*s +: 11] - 11'd1;
         end
 

@@ -17,7 +17,7 @@ module sfb_level_queue #(
   output logic        rd_valid,
   output logic [31:0] rd_data,
 
-  input  logic        clear,         // leaf pointers to zero
+  input  logic        clear_early,   // leaf pointers to zero in the next cycle
   output logic [15:0] level,         // leaf occupancy, 8 bits a FIFO
 
   input  logic        bist_en,
@@ -50,6 +50,18 @@ module sfb_level_queue #(
       logic       read_step;            // read pointer moves one cycle after its read
       logic       read_step_unit;
       logic [7:0] read_next [2];
+      logic       clear;
+
+      // The MBIST clear is registered beside each macro. The keep stops
+      // synthesis from merging the four leaf copies into one far-reaching flop.
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          clear <= 1'b0;
+        end else begin
+          clear <= clear_early;
+        end
+      end
 
       // A read request comes from ingress late in the cycle, so the read
       // pointer steps one cycle after the access and the step still in

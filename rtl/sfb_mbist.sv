@@ -9,7 +9,7 @@ module sfb_mbist (
   output logic [11:0] fail,
   input  logic [11:0] bist_fail,     // from the collars, in MBIST_FAIL order
   output logic        hold_ready,
-  output logic        clear_queues,
+  output logic        clear_early,   // one cycle ahead of the queue clear
   output logic        bist_en,
   output logic        bist_valid,
   output logic        bist_write,
@@ -71,11 +71,11 @@ module sfb_mbist (
       pass <= 1'b0;
       fail <= '0;
       hold_ready <= 1'b0;
-      clear_queues <= 1'b0;
+      clear_early <= 1'b0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
-      clear_queues <= 1'b0;
+      clear_early <= 1'b0;
       bist_clear <= 1'b0;
       case (state)
         GUARD: begin
@@ -129,9 +129,9 @@ module sfb_mbist (
             pass <= bist_fail == 12'd0;
             fail <= bist_fail;
             hold_ready <= 1'b0;
-            clear_queues <= 1'b1;
           end else begin
             wait_count <= wait_count - 5'd1;
+            clear_early <= wait_count == 5'd1;
           end
         end
         default: begin   // IDLE

@@ -13,9 +13,8 @@ module sfb_regport (
   output logic [31:0]  reg_rdata,
   output logic         run,
   output logic [4:0]   frame_rounds,
-  output logic [7:0]   slot_enable,
-  output logic [15:0]  slot_width,
-  output logic [23:0]  slot_base,
+  output logic [7:0]   slot_write,
+  output logic [5:0]   slot_fields,
   output logic [87:0]  slot_gain,
   output logic         swap_req,
   output logic         mbist_start,
@@ -30,6 +29,9 @@ module sfb_regport (
   input  logic         mbist_pass,
   input  logic [11:0]  mbist_fail,
   input  logic         sw_ready,
+  input  logic [7:0]   slot_enable,
+  input  logic [15:0]  slot_width,
+  input  logic [23:0]  slot_base,
   input  logic [7:0]   drained,
   input  logic [15:0]  round,
   input  logic [127:0] underflow,
@@ -115,8 +117,8 @@ module sfb_regport (
   logic [7:0]  addr_copy;
   logic        we_copy;
   logic [26:0] wdata_copy;
+  logic        access_done;
   logic [31:0] read_hold;
-  logic [31:0] read_value;
 
   sfb_sync #(
     .WIDTH (1)
@@ -155,11 +157,13 @@ module sfb_regport (
     if (!core_rst_n) begin
       req_seen <= 1'b0;
       access <= 1'b0;
+      access_done <= 1'b0;
       ack_level <= 1'b0;
     end else begin
       req_seen <= req_synced;
       access <= request_start;
-      if (access) begin
+      access_done <= access;
+      if (access_done) begin
         ack_level <= 1'b1;
       end else if (!req_synced) begin
         ack_level <= 1'b0;
@@ -190,7 +194,6 @@ module sfb_regport (
   logic       write_frame;
   logic       write_sched_ptr;
   logic       write_sched_data;
-  logic [7:0] write_slot;
   logic       run_next;
   logic       run_refused;
   logic       start_refused;
@@ -214,7 +217,7 @@ module sfb_regport (
   assign write_sched_data = write_access && (addr_copy == ADDR_SCHED_DATA);
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_decode
-    assign write_slot[slot] = write_access && (addr_copy == {PAGE_SLOT_CFG, 3'(slot)});
+    assign slot_write[slot] = write_access && (addr_copy == {PAGE_SLOT_CFG, 3'(slot)});
   end
 
   // refusals
@@ -298,87 +301,85 @@ module sfb_regport (
   end
 
   // slot configuration
+  // Enable, width and base are held in ingress, which decodes them, and are
+  // written there by slot_write. Only the gain is held here.
+  assign slot_fields = wdata_copy[5:0];
+
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic        slot_clk;
-    logic        enable_field;
-    logic [1:0]  width_field;
-    logic [2:0]  base_field;
     logic [10:0] gain_field;
 
     sfb_clock_gate u_slot_gate (
       .clk         (core_clk),
-      .enable      (write_slot[slot]),
+      .enable      (slot_write[slot]),
       .test_enable (test_scan_en),
       .gclk        (slot_clk)
     );
 
     always_ff @(posedge slot_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        enable_field <= 1'b0;
-        width_field <= '0;
-        base_field <= '0;
         gain_field <= '0;
       end else begin
-        enable_field <= wdata_copy[0];
-        width_field <= wdata_copy[2:1];
-        base_field <= wdata_copy[5:3];
         gain_field <= wdata_copy[26:16];
       end
     end
 
-    assign slot_enable[slot] = enable_field;
-    assign slot_width[2*slot +: 2] = width_field;
-    assign slot_base[3*slot +: 3] = base_field;
     assign slot_gain[11*slot +: 11] = gain_field;
   end
 
-  // read data
-  always_comb begin
-    read_value = '0;
-    case (addr_copy[7:3])
-      5'h00: begin
-        case (addr_copy)
-          ADDR_CTRL: read_value[2:0] = {mbist_busy, swap_pending, run};
-          ADDR_STATUS: read_value[3:0] = {sw_ready, mbist_pass, mbist_done, active_table};
-          ADDR_ERROR: read_value[3:0] = error_bits;
-          ADDR_FRAME: read_value[4:0] = frame_rounds;
-          ADDR_DRAINED: read_value[7:0] = drained;
-          ADDR_MBIST_FAIL: read_value[11:0] = mbist_fail;
-          ADDR_SCHED_PTR: read_value[9:0] = {sched_level, sched_entry};
-          default: read_value = '0;
-        endcase
-      end
-      5'h01: begin
-        if (addr_copy == ADDR_ROUND) begin
-          read_value[15:0] = round;
-        end
-      end
-      PAGE_SLOT_CFG: begin
-        read_value[0] = slot_enable[addr_copy[2:0]];
-        read_value[2:1] = slot_width[2*addr_copy[2:0] +: 2];
-        read_value[5:3] = slot_base[3*addr_copy[2:0] +: 3];
-        read_value[26:16] = slot_gain[11*addr_copy[2:0] +: 11];
-      end
-      PAGE_UNDERFLOW: begin
-        read_value[15:0] = underflow[16*addr_copy[2:0] +: 16];
-      end
-      PAGE_SLOT_START: begin
-        read_value[15:0] = start_round[16*addr_copy[2:0] +: 16];
-        read_value[16] = started[addr_copy[2:0]];
-      end
-      default: read_value = '0;
+  // READ PIPELINE
+  // A read selects within its page in the access cycle and between pages in
+  // the next, and the acknowledge waits for the second stage.
+  logic        read_done;
+  logic        select_clk;
+  logic [2:0]  read_page;        // control and round, slot configuration, slot counters
+  logic [15:0] read_misc;
+  logic [16:0] read_slot;        // gain, base, width, enable
+  logic [16:0] read_count;
+
+  assign read_done = access_done & ~we_copy;
+
+  sfb_clock_gate u_select_gate (
+    .clk         (core_clk),
+    .enable      (read_access),
+    .test_enable (test_scan_en),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    read_page[0] <= addr_copy[7:4] == 4'h0;
+    read_page[1] <= addr_copy[7:3] == PAGE_SLOT_CFG;
+    read_page[2] <= (addr_copy[7:3] == PAGE_UNDERFLOW) || (addr_copy[7:3] == PAGE_SLOT_START);
+    case (addr_copy[3:0])
+      ADDR_CTRL[3:0]: read_misc <= {13'd0, mbist_busy, swap_pending, run};
+      ADDR_STATUS[3:0]: read_misc <= {12'd0, sw_ready, mbist_pass, mbist_done, active_table};
+      ADDR_ERROR[3:0]: read_misc <= {12'd0, error_bits};
+      ADDR_FRAME[3:0]: read_misc <= {11'd0, frame_rounds};
+      ADDR_DRAINED[3:0]: read_misc <= {8'd0, drained};
+      ADDR_MBIST_FAIL[3:0]: read_misc <= {4'd0, mbist_fail};
+      ADDR_SCHED_PTR[3:0]: read_misc <= {6'd0, sched_level, sched_entry};
+      ADDR_ROUND[3:0]: read_misc <= round;
+      default: read_misc <= '0;
     endcase
+    read_slot <= {slot_gain[11*addr_copy[2:0] +: 11], slot_base[3*addr_copy[2:0] +: 3], slot_width[2*addr_copy[2:0] +: 2], slot_enable[addr_copy[2:0]]};
+    if (addr_copy[7:3] == PAGE_SLOT_START) begin
+      read_count <= {started[addr_copy[2:0]], start_round[16*addr_copy[2:0] +: 16]};
+    end else begin
+      read_count <= {1'b0, underflow[16*addr_copy[2:0] +: 16]};
+    end
   end
 
   sfb_clock_gate u_hold_gate (
     .clk         (core_clk),
-    .enable      (read_access),
+    .enable      (read_done),
     .test_enable (test_scan_en),
     .gclk        (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    read_hold <= read_value;
+    read_hold <= ({16'd0, read_misc} & {32{read_page[0]}})
+                 | ({5'd0, read_slot[16:6], 10'd0, read_slot[5:0]} & {32{read_page[1]}})
+                 | ({15'd0, read_count} & {32{read_page[2]}});
   end
 
 endmodule

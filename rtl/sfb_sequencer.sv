@@ -11,7 +11,7 @@ module sfb_sequencer (
   input  logic [1:0]   sched_level,
   input  logic [7:0]   sched_entry,
   input  logic [15:0]  sched_data,
-  input  logic         clear_tables,
+  input  logic         clear_early,
   output logic         swap_pending,
   output logic         active_table,
   output logic [15:0]  round,
@@ -67,6 +67,7 @@ module sfb_sequencer (
 
   logic        p0_valid;
   logic [7:0]  frame_pos;                 // t mod FRAME_LEN
+  logic        frame_zero;                // frame_pos is 0
   logic [15:0] round_count;
 
   // A cleared run bit lets the current round finish, so every unit of a wide
@@ -76,9 +77,11 @@ module sfb_sequencer (
     if (!rst_n) begin
       p0_valid <= 1'b0;
       frame_pos <= '0;
+      frame_zero <= 1'b1;
       round_count <= '0;
     end else begin
       p0_valid <= run || (p0_valid && (frame_pos[2:0] != 3'd7));
+      frame_zero <= !p0_valid || (frame_pos >= frame_last);
       if (!p0_valid || (frame_pos >= frame_last)) begin
         frame_pos <= '0;
       end else begin
@@ -104,7 +107,7 @@ module sfb_sequencer (
   logic       table_next;
   logic [5:0] loaded;                     // table written since reset or MBIST
 
-  assign flip = (swap_req && !run) || (swap_pending && (!run || (p0_valid && (frame_pos == 8'd0))));
+  assign flip = (swap_req && !run) || (swap_pending && (!run || (p0_valid && frame_zero)));
   assign table_next = active_table ^ flip;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,6 +127,18 @@ module sfb_sequencer (
   logic [5:0]  macro_read;
   logic [5:0]  macro_write;
   logic [5:0]  macro_clk;
+  logic        clear_tables;
+
+  // MBIST clear, registered here from the controller's early pulse. The keep
+  // stops synthesis from merging it with the other regions' copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_tables <= 1'b0;
+    end else begin
+      clear_tables <= clear_early;
+    end
+  end
 
   generate
     for (genvar k = 0; k < 6; k++) begin : g_macro
@@ -285,7 +300,12 @@ module sfb_sequencer (
   logic        p3_table;
   logic [2:0]  p3_loaded;
   logic [15:0] p3_round;
+  logic [15:0] p3_round_next;
+  logic [2:0]  p3_phase_next;
+  logic        p3_last;                   // p3_phase is 7
   logic        p3_late;                   // round count past 127, j >= 0 for any lag
+  logic [10:0] base2;
+  logic [10:0] base3;
   logic        p3_clk;
 
   sfb_clock_gate u_cg_p3 (
@@ -295,30 +315,49 @@ module sfb_sequencer (
     .gclk        (p3_clk)
   );
 
+  assign p3_phase_next = p2_valid ? p2_phase : p3_phase;
+
+  always_comb begin
+    if (!p3_valid) begin
+      p3_round_next = '0;
+    end else if (p3_last) begin
+      p3_round_next = p3_round + 16'd1;
+    end else begin
+      p3_round_next = p3_round;
+    end
+  end
+
+  // The base index J of the next P3 word is formed a cycle early, so only
+  // the lag subtraction is left in front of the read decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_valid <= 1'b0;
       p3_round <= '0;
       p3_late <= 1'b0;
+      base2 <= 11'h7fa;                   // -6
+      base3 <= 11'h7e8;                   // -24
     end else begin
       p3_valid <= p2_valid;
+      p3_round <= p3_round_next;
       if (!p3_valid) begin
-        p3_round <= '0;
         p3_late <= 1'b0;
-      end else if (p3_phase == 3'd7) begin
-        p3_round <= p3_round + 16'd1;
+      end else if (p3_last) begin
         p3_late <= p3_late || p3_round[7];
       end
+      base2 <= {2'b00, p3_round_next[7:0], 1'b0} + {10'd0, p3_phase_next[2]} - 11'd6;
+      base3 <= {1'b0, p3_round_next[7:0], 2'b00} + {9'd0, p3_phase_next[2:1]} - 11'd24;
     end
   end
 
   always_ff @(posedge p3_clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_phase <= '0;
+      p3_last <= 1'b0;
       p3_table <= 1'b0;
       p3_loaded <= '0;
     end else begin
       p3_phase <= p2_phase;
+      p3_last <= p2_phase == 3'd7;
       p3_table <= p2_table;
       p3_loaded <= p2_loaded;
     end
@@ -354,17 +393,13 @@ module sfb_sequencer (
     end
   endgenerate
 
-  // base index J and input index j = J - lag, 11 bits wide so that the sign
-  // is right while the round count is below 128
-  logic [10:0] base2;
-  logic [10:0] base3;
+  // input index j = J - lag, 11 bits wide so that the sign is right while
+  // the round count is below 128
   logic [10:0] index2;
   logic [10:0] index3;
   logic        read2;
   logic        read3;
 
-  assign base2 = {2'b00, p3_round[7:0], 1'b0} + {10'd0, p3_phase[2]} - 11'd6;
-  assign base3 = {1'b0, p3_round[7:0], 2'b00} + {9'd0, p3_phase[2:1]} - 11'd24;
   assign index2 = base2 - {5'd0, word_lag[11:6]};
   assign index3 = base3 - {5'd0, word_lag[17:12]};
   assign read2 = word_valid[1] && (p3_late || !index2[10]);
@@ -375,7 +410,8 @@ module sfb_sequencer (
   // ===================================================================
 
   logic        p4_valid;
-  logic [2:0]  p4_phase;
+  logic        p4_round_start;            // phase 0, decoded ahead for ingress
+  logic        p4_round_end;              // phase 7
   logic [15:0] p4_round;
   logic [2:0]  p4_read;
   logic [7:0]  p4_addr2;
@@ -405,7 +441,8 @@ module sfb_sequencer (
 
   always_ff @(posedge p4_clk or negedge rst_n) begin
     if (!rst_n) begin
-      p4_phase <= '0;
+      p4_round_start <= 1'b1;
+      p4_round_end <= 1'b0;
       p4_round <= '0;
       p4_addr2 <= '0;
       p4_addr3 <= '0;
@@ -414,7 +451,8 @@ module sfb_sequencer (
       p4_forward <= '0;
       p4_index <= '0;
     end else begin
-      p4_phase <= p3_phase;
+      p4_round_start <= p3_phase == 3'd0;
+      p4_round_end <= p3_last;
       p4_round <= p3_round;
       p4_addr2 <= {word_child[4:3], index2[5:0]};
       p4_addr3 <= {word_child[6], index3[6:0]};
@@ -428,8 +466,8 @@ module sfb_sequencer (
   assign l1_active = p4_valid;
   assign l1_read = p4_read[0];
   assign l1_unit = p4_child[2:0];
-  assign l1_round_start = p4_phase == 3'd0;
-  assign l1_round_end = p4_phase == 3'd7;
+  assign l1_round_start = p4_round_start;
+  assign l1_round_end = p4_round_end;
   assign l1_round = p4_round;
 
   assign l2q_rd_en = p4_read[1];

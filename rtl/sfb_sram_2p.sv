@@ -21,6 +21,7 @@ module sfb_sram_2p (
   output logic        bist_fail
 );
 
+  logic        bist_en_local;    // bist_en registered beside the macro
   logic        bist_en_pin;      // drives A_BIST_EN and B_BIST_EN
   logic        bist_en_settled;
   logic        functional_allow;
@@ -36,18 +37,22 @@ module sfb_sram_2p (
   // BIST_EN EDGE GUARD
   // The macro takes no access on the last edge before BIST_EN moves nor on the
   // first edge after it, so both enables are held low while the three stages differ.
+  // bist_en comes from across the die and is registered here first, so no
+  // enable pin has a remote signal in its cone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_en_local <= 1'b0;
       bist_en_pin <= 1'b0;
       bist_en_settled <= 1'b0;
     end else begin
-      bist_en_pin <= bist_en;
+      bist_en_local <= bist_en;
+      bist_en_pin <= bist_en_local;
       bist_en_settled <= bist_en_pin;
     end
   end
 
-  assign functional_allow = ~(bist_en | bist_en_pin | bist_en_settled);
-  assign bist_allow = bist_en & bist_en_pin & bist_en_settled;
+  assign functional_allow = ~(bist_en_local | bist_en_pin | bist_en_settled);
+  assign bist_allow = bist_en_local & bist_en_pin & bist_en_settled;
 
   assign a_men = a_en & functional_allow;
   assign b_men = b_en & functional_allow;
