@@ -49,13 +49,12 @@ SCHEDULE_WRAPPERS = $(foreach table,u_sch1a u_sch1b u_sch2a u_sch2b u_sch3a u_sc
 export SYNTH_KEEP_MODULES = $(QUEUE_WRAPPERS) $(SCHEDULE_WRAPPERS)
 
 # OUTLINE
-# The core is 3:2 with the long side east-west, sized for 52% from the placed
-# area at HB_TAPS = 11 (0.886 mm2 of cells and 0.746 mm2 of macros, run
-# place-hb11). It is derived again at RTL freeze. Its width is a whole number
-# of sites and its height a whole number of rows, and the margins put the core
-# origin on the Metal2 and Metal3 track grids.
-export CORE_WIDTH_UM  = 2169.60
-export CORE_HEIGHT_UM = 1447.74
+# Frozen with the RTL: 3:2 with the long side east-west, sized for 52% from
+# the cell area after the clock tree at freeze (doc/floorplan.rst). Its
+# width is a whole number of sites and its height a whole number of rows,
+# and the margins put the core origin on the Metal2 and Metal3 track grids.
+export CORE_WIDTH_UM  = 2228.64
+export CORE_HEIGHT_UM = 1485.54
 export CORE_MARGIN_X  = 15.36
 export CORE_MARGIN_Y  = 15.12
 export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), \
@@ -101,19 +100,44 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/grid_check.tcl
 
+# SCAN PORTS
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+
+# PARASITIC ESTIMATES
+# Capacitance scale by corner for the repair at and after the clock tree
+# (set_rc.tcl), with repair of slew and load leaving a fifth of the limit
+# free, from the gap between estimates and extraction in run route-a0f2ade.
+export RC_CAP_SCALE_SLOW    = 1.25
+export RC_CAP_SCALE_FAST    = 0.88
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/set_rc.tcl
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too, so clusters stay at 8
-# sinks and long branches are buffered every 100 um. The SRAM clock pins get
-# a branch of their own from the clock port once the register tree is built
-# (cts_sram_split.tcl, cts_sram_branch.tcl), with one buffer per macro just
-# beyond the 10 um halo and one per macro row.
-export CTS_CLUSTER_SIZE            = 8
-export CTS_BUF_DISTANCE            = 100
+# sinks and long branches are buffered every 100 um. With the tree builder's
+# own choice, every clock buffer was sg13g2_buf_16 (3,200 of them, 0.145 mm2).
+# Leaves and branches now take sg13g2_buf_4 and sg13g2_buf_8 under a
+# sg13g2_buf_16 root: 0.06 mm2 less cell area, and the SRAM branch still
+# 1.10 ns early at the slow corner (run cts-buffers). Buffers every 200 um made
+# the register tree so short that the SRAM branch fell below 0.75 ns early.
+# The SRAM clock pins get a branch of their own from the clock port once the
+# register tree is built (cts_sram_split.tcl, cts_sram_branch.tcl), with one
+# buffer per macro just beyond the 10 um halo and one per macro row.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export CTS_ROOT_BUFFER   = sg13g2_buf_16
+export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_BUFFER   = sg13g2_buf_4
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -root_buf $(CTS_ROOT_BUFFER) -buf_list {$(CTS_BUFFERS)} -sink_clustering_buffer $(CTS_LEAF_BUFFER)
 export SRAM_CLOCK_SPINE_CELL       = sg13g2_buf_16
 export SRAM_CLOCK_LOCAL_CELL       = sg13g2_buf_8
 export SRAM_CLOCK_LOCAL_OFFSET_UM  = 15
 export SRAM_CLOCK_ROOT_INSET_UM    = 20
 export CLOCK_MAX_WIRE_UM           = 300
+export CLOCK_MUX_PATTERN           = *_clk_mux.u_cell
 export PRE_CTS_TCL                 = $(FLOW_DIR)/scripts/cts_sram_split.tcl
 export POST_CTS_TCL                = $(FLOW_DIR)/scripts/cts_repair.tcl
 

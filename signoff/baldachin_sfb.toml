@@ -27,6 +27,17 @@ ports = ["test_scan_in", "test_scan_out"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and the eight chains stitched by location after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register of the map has a field above bit 26, so these bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a field above bit 26, so these bits are ignored on writes"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -182,6 +182,53 @@ foreach inst $flops {
   $pin connect $enable_net
 }
 
+# PORT BUFFERS
+# The flow buffers its ports before the chains exist, so the scan ports get
+# their buffers here, each at its pin. The enable reaches the scan flops
+# through the buffer that it already has.
+proc ::scan_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $master ${name}scan_buffer]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xCenter] [$box yMax]
+  $inst setPlacementStatus PLACED
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block ${name}scan_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach pin [$port_net getITerms] {
+      $pin disconnect
+      $pin connect $inner_net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $inner_net
+  }
+  return $inner_net
+}
+
+set enable_buffered ""
+foreach pin [$enable_net getITerms] {
+  set inst [$pin getInst]
+  if {[string match "sg13g2_buf*" [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "A"} {
+    set enable_buffered [[$inst findITerm X] getNet]
+  }
+}
+if {$enable_buffered eq ""} {
+  ::scan_port_buffer $enable_port
+} else {
+  foreach inst $flops {
+    set pin [$inst findITerm SCE]
+    $pin disconnect
+    $pin connect $enable_buffered
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set index 0} {$index < $chain_count} {incr index} {
   set in_port [$block findBTerm "test_scan_in\[$index\]"]
@@ -189,7 +236,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "scan port test_scan_in\[$index\] or test_scan_out\[$index\] is missing"
   }
-  set previous [$in_port getNet]
+  if {[$in_port getNet] eq "NULL"} {
+    $in_port connect [odb::dbNet_create $block "test_scan_in_$index"]
+  }
+  set previous [::scan_port_buffer $in_port]
   foreach inst [lindex $chains $index] {
     set pin [$inst findITerm SCD]
     if {[$pin getNet] ne "NULL"} {
@@ -216,6 +266,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     odb::dbNet_destroy $old_net
   }
+
+  ::scan_port_buffer $out_port
 
   set chain [lindex $chains $index]
   puts $report [format "chain %d: %d flops, first %s, last %s" $index [llength $chain] \

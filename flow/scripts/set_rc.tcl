@@ -1,0 +1,57 @@
+# PARASITIC ESTIMATES BY CORNER
+# Sign-off extracts with the kit's nominal rules and takes 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast. On nets over
+# 50 fF the platform's estimate at global route read another 12% below that
+# extraction (run route-a0f2ade), and repair then left weak drivers on long
+# wires. The slow corner therefore estimates with 1.25 times the platform's
+# capacitance and the fast corner with 0.88 times. Vias take the cut
+# resistance of the technology LEF, which extraction also uses, in place of
+# the platform's tenth of it.
+set rc_scale [dict create slow $::env(RC_CAP_SCALE_SLOW) fast $::env(RC_CAP_SCALE_FAST)]
+
+set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+set layer_rc {}
+set wire_rc {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+    lappend layer_rc $layer $ohms $farads
+  } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+    lappend wire_rc $kind $ohms $farads
+  }
+}
+close $source
+if {[llength $layer_rc] < 15 || [llength $wire_rc] != 6} {
+  error "setRC.tcl of the platform no longer reads as expected"
+}
+
+set cut_ohms {}
+set lef [open $::env(TECH_LEF)]
+set layer ""
+set cut 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    lappend cut_ohms $layer $ohms
+  }
+}
+close $lef
+
+foreach corner $::env(CORNERS) {
+  set scale [dict get $rc_scale $corner]
+  foreach {layer ohms farads} $layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+  }
+  foreach {kind ohms farads} $wire_rc {
+    set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+  }
+  foreach {via ohms} $cut_ohms {
+    if {$via ni {Cont}} {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+puts "parasitic estimates: capacitance times [dict get $rc_scale slow] at slow and [dict get $rc_scale fast] at fast, via resistance from the technology LEF"
