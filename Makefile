@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/baldachin_sfb.toml
 SIGNOFF_JOBS ?= 8
-HB_TAPS ?= 15
+HB_TAPS ?= 11
 
 .PHONY: help package check-package function bench coverage mutants ci ci-function ci-flow
 

@@ -79,7 +79,8 @@ signoff: finish views
 	@failed=0; : > $(SIGNOFF_LOGS)/summary.txt; \
 	for step in signoff-run $(SIGNOFF_CHECKS); do \
 	  echo "running $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb \
+	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; failed=$$((failed + 1)); \

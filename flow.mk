@@ -53,8 +53,10 @@ early: $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC)
 	signoff run signoff/baldachin_sfb.toml --early $(FLOW_RESULTS)/3_place.odb \
 	  > $(FLOW_REPORTS)/early.log 2>&1; status=$$?; cat $(FLOW_REPORTS)/early.log; exit $$status
 
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CONFIG) \
+# The placed database by default; make signoff names the final one
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_CONFIG=$(FLOW_CONFIG) \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 check-floorplan-selftest: $(FLOW_RESULTS)/3_place.odb

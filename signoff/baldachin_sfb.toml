@@ -20,6 +20,14 @@ sdc = ["flow/sdc/func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
+# POWER
+# The sustained workload's steady window gives peak power, and the block's
+# TopMetal2 taps are its only feed points.
+[power]
+mode = "func"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 # SCAN
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }
