@@ -32,8 +32,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS) $(FLOW_CON
 	$(ORFS) clean_route
 	$(ORFS) grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+# Detailed route and fill, then the ECO on the routed database: extraction
+# as sign-off does it, repair of what only extraction shows, and routing of
+# the touched nets again (eco_repair.tcl). The ECO's result becomes the routed
+# database that the finish starts from.
+ECO_DIR := $(CURDIR)/build/eco
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/scripts/eco_repair.tcl flow/scripts/views_spef.tcl
 	$(ORFS) route
+	mkdir -p $(ECO_DIR)/work
+	SPEF_STAGE=5_3_fillcell VIEWS_DIR=$(ECO_DIR) $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/views_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+	ECO_SPEF_DIR=$(ECO_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # FINISH
 # Final database and netlist, extraction and report, GDS.

@@ -1,5 +1,10 @@
 # PARASITICS BY CORNER
-read_db $::env(RESULTS_DIR)/6_final.odb
+# Of the final database, unless SPEF_STAGE names another (the ECO's input)
+if {[info exists ::env(SPEF_STAGE)]} {
+  read_db $::env(RESULTS_DIR)/$::env(SPEF_STAGE).odb
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
 
 # Every stage sources the platform's setRC.tcl, which leaves its own cut
 # resistances in the database. Extraction takes the technology LEF's, as
