@@ -10,39 +10,44 @@ holds the placed database to the rules below.
 Outline
 -------
 
-The outline is a 3:2 rectangle, long side east-west, sized so that standard
-cells (fill aside) and macros fill 52% of the core. The first estimate is
-0.68 mm² of cells. The macros come from the kit's LEFs:
+The outline is a 3:2 rectangle, long side east-west, fixed at RTL freeze so
+that standard cells (fill aside) and macros fill 52% of the core. The cell
+area at freeze is 0.976 mm² (975,902 um²), measured after the clock tree and
+its repair, with the clock-tree buffers that the flow uses (run cts-buffers,
+RTL of commit 97ad3e6). The macros come from the kit's LEFs:
 
 ==================================  ===  ================  ==========
 macro                               n    size (um)         area (um²)
 ==================================  ===  ================  ==========
-RM_IHPSG13_2P_256x32_c2_bm_bist     6    702.83 x 136.97   577,597
-RM_IHPSG13_1P_256x16_c2_bm_bist     6    236.80 x 118.78   168,766
+RM_IHPSG13_2P_256x32_c2_bm_bist     6    702.83 x 136.97   577,600
+RM_IHPSG13_1P_256x16_c2_bm_bist     6    236.80 x 118.78   168,763
 ==================================  ===  ================  ==========
 
-That gives (0.68 + 0.746) / 0.52 = 2.742 mm² of core, so a width of
-sqrt(1.5 x 2.742 mm²) = 2,028 um. We round up to whole sites (0.48 um) and
-rows (3.78 um):
+That gives (0.976 + 0.746) / 0.52 = 3.312 mm² of core, so a width of
+sqrt(1.5 x 3.312 mm²) = 2,228.9 um. We round down to whole sites (0.48 um)
+and rows (3.78 um):
 
 ========  ==================================  =====================
           size                                origin
 ========  ==================================  =====================
-core      2,030.40 x 1,353.24 um (4230 sites  (15.36, 15.12)
-          by 358 rows), 2.748 mm²
-die       2,061.12 x 1,383.48 um              (0, 0)
+core      2,228.64 x 1,485.54 um (4643 sites  (15.36, 15.12)
+          by 393 rows), 3.311 mm²
+die       2,259.36 x 1,515.78 um, 3.425 mm²   (0, 0)
 ========  ==================================  =====================
 
-The margins put the core origin on the Metal2 and Metal3 track grids. The
-outline is set in one place, ``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in
-``flow/config.mk``, and is fixed at RTL freeze from the measured cell area
-by the same sum.
+At freeze, cells and macros fill 52.0% of this core, and the floorplan check
+holds the placed design to 52 ± 3%. The die area of 3.425 mm² is the goal to
+hold from freeze on. The margins put the core origin on the Metal2 and Metal3
+track grids.
 
-With the current RTL (HB_TAPS = 15) the placed standard cells, scan flops
-and repair buffers included, take 1.025 mm², so cells and macros fill 64.5%
-of this core. At 52% the same sum asks for 3.41 mm², a core of about 2,260
-by 1,507 um. Until the outline or the cell count moves, the floorplan check
-fails on utilisation and on nothing else.
+The outline is set in one place, ``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in
+``flow/config.mk``. Rows, macros, pins, grid and taps scale with it, because
+``macros.tcl``, ``floorplan_rows.tcl``, ``pins.tcl``, ``pdn.tcl`` and
+``taps.tcl`` in ``flow/scripts`` take every position from the core and die
+by query. The first estimate of 0.68 mm² of cells gave a core about 2,030 um
+wide, and the placed area at HB_TAPS = 11 then gave 2,169.60 x 1,447.74 um.
+The positions below are read from the floorplan database of the frozen
+outline.
 
 Macro rows
 ----------
@@ -54,36 +59,36 @@ north edge.
 =============  ==========================  ======  ============================
 row            macros, west to east        orient  lower-left corners (um)
 =============  ==========================  ======  ============================
-north strip    u_lq0, u_lq1                R0      (15.36, 1228.50),
-                                                   (758.40, 1228.50)
-middle, upper  u_lq2, u_lq3                MX      (307.20, 680.40),
-                                                   (1050.24, 680.40)
-middle, lower  u_l2q, u_l3q                R0      (307.20, 540.54),
-                                                   (1050.24, 540.54)
+north strip    u_lq0, u_lq1                R0      (15.36, 1360.80),
+                                                   (758.40, 1360.80)
+middle, upper  u_lq2, u_lq3                MX      (406.56, 748.44),
+                                                   (1149.60, 748.44)
+middle, lower  u_l2q, u_l3q                R0      (406.56, 608.58),
+                                                   (1149.60, 608.58)
 south row      u_sch1a, u_sch1b, u_sch2a   MX      x 15.36, 292.32, 569.28,
                                                    y 15.12
-south row      u_sch2b, u_sch3a, u_sch3b   MX      x 1254.72, 1531.68,
-                                                   1808.64, y 15.12
+south row      u_sch2b, u_sch3a, u_sch3b   MX      x 1452.96, 1729.92,
+                                                   2006.88, y 15.12
 =============  ==========================  ======  ============================
 
 - The north strip faces south into the north band, where ingress, leaf queue
   access, credits and the level-1 engine sit.
 - The middle strip is two rows back to back. Its upper row faces north to
   ingress and the level-1 engine, and its lower row faces south to levels 2
-  and 3. It is centred, so 291.8 um stay open at the west end and 292.7 um
+  and 3. It is centred, so 391.2 um stay open at the west end and 391.6 um
   at the east end (at least 250 um each) for every north-south crossing.
 - The south row faces north into the south band, which holds the sequencer,
   the level-2 and level-3 engines, the output registers, the register port
-  and the MBIST controller. Its two groups of three leave a 448.6 um opening
-  at the centre of the south edge for the pin window.
-- The bands are 411.1 um (north, y 817.37 to 1228.50) and 406.6 um (south,
-  y 133.90 to 540.54) tall.
+  and the MBIST controller. Its two groups of three leave a 646.9 um opening
+  (x 806.08 to 1452.96) at the centre of the south edge for the pin window.
+- The bands are 475.4 um (north, y 885.41 to 1360.80) and 474.7 um (south,
+  y 133.90 to 608.58) tall.
 
 The south row needs 6 x 236.8 + 4 x 40 + 250 = 1,831 um and the middle strip
-1,445.9 + 2 x 250 = 1,946 um, both within the 2,030.4 um core. If a smaller
-outline ever breaks either, ``floorplan_rows.tcl`` stops with the shortfall,
-and the plan's fallback (u_sch1a and u_sch1b to the east end of the north
-strip) applies.
+1,445.9 + 2 x 250 = 1,946 um, so the 2,228.64 um core leaves 397.6 um and
+282.6 um to spare. If a smaller outline ever breaks either,
+``floorplan_rows.tcl`` stops with the shortfall, and the plan's fallback
+(u_sch1a and u_sch1b to the east end of the north strip) applies.
 
 Channels and keep-outs
 ----------------------
@@ -106,11 +111,12 @@ Pins
 ports                        edge    layer    placement
 ===========================  ======  =======  ===================================
 sw_* (33 pins)               west    Metal3   4.2 um pitch, centred on the north
-                                              band (y 955.92 to 1090.32)
+                                              band (y 1055.88 to 1190.28)
 fmt_* (34 pins)              east    Metal3   4.2 um pitch, centred on the south
-                                              band (y 267.96 to 406.56)
-south group (97 pins)        south   Metal2   2.4 um pitch, x 915.36 to 1145.76,
-                                              inside the 250 um window at W/2
+                                              band (y 301.98 to 440.58)
+south group (97 pins)        south   Metal2   2.4 um pitch, x 1014.72 to
+                                              1245.12, centred on W/2 =
+                                              1129.68 in the south opening
 ===========================  ======  =======  ===================================
 
 The south group holds the test_*, reg_*, clock and reset pins. The window
@@ -169,18 +175,20 @@ Metal5 straps wider than 0.8 um left the Metal1 rails within about 8 um of
 them without a via stack to TopMetal1, so the straps over logic stay narrow.
 
 Supply enters only through the TopMetal2 taps, five per rail. With W =
-2,061.12 um the die width, the tap centres are:
+2,259.36 um the die width, the tap centres are:
 
-=======  ===================================  ===============================
-edge     position                             x (um)
-=======  ===================================  ===============================
-north    W/6, W/2, 5W/6                       343.52, 1030.56, 1717.60
-south    W/4, 3W/4                            515.28, 1545.84
-=======  ===================================  ===============================
+=======  ===============  ==========================  ===========================
+edge     position         x (um)                      y (um)
+=======  ===============  ==========================  ===========================
+north    W/6, W/2, 5W/6   376.56, 1129.68, 1882.80    VDD 1484.66 to 1494.66,
+                                                      VSS 1469.66 to 1479.66
+south    W/4, 3W/4        564.84, 1694.52             VDD 11.12 to 21.12,
+                                                      VSS 26.12 to 36.12
+=======  ===============  ==========================  ===========================
 
-At each position the VDD tap lies on the outside (1 um in from the core
-edge) and the VSS tap 5 um further in. A 210 um tap always covers at least
-five TopMetal1 straps of its rail, and every tap reaches five.
+At each edge the VDD tap lies on the outside and the VSS tap 5 um further
+in. A 210 um tap always covers at least five TopMetal1 straps of its rail,
+and every tap reaches five.
 
 IR budget
 ---------
@@ -192,17 +200,21 @@ split the drop as follows, with a hand estimate for this grid:
 =========================  ========  ==========  ==================================
 part                       budget    estimate    basis
 =========================  ========  ==========  ==================================
-taps and TopMetal1         8 mV      2.9 mV      18 mA into the worst (south) tap,
+taps and TopMetal1         8 mV      3.1 mV      18 mA into the worst (south) tap,
                                                  over five 10 um straps to mid-die
-Metal5 and rail spreading  6 mV      3.7 mV      1.7 ohm/sq over up to 410 um
+                                                 (742 um)
+Metal5 and rail spreading  6 mV      3.8 mV      1.7 ohm/sq over up to 460 um
                                                  from a tapped strap (south edge)
-vias and rails             5 mV      0.1 mV      8 uA per rail crossing
+vias and rails             5 mV      0.1 mV      9 uA per rail crossing (8,111
+                                                 via stacks on VSS)
 =========================  ========  ==========  ==================================
 
 The hand estimates assume uniform current over the die. We also ran
-OpenROAD's drop analysis on the placed design at the slow corner, with a
-default input activity of 0.2 and placement parasitics. The taps are the only
-TopMetal2 shapes, so they are its only sources.
+OpenROAD's drop analysis at the slow corner, with a default input activity of
+0.2 and placement parasitics. The taps are the only TopMetal2 shapes, so they
+are its only sources. That run was made on a placed design of the first
+outline (2,030.40 x 1,353.24 um) and has not been repeated on the frozen
+one:
 
 =====  ==============  ==============  ================================
 rail   power (PSM)     worst drop      scaled to 87.5 mW (1.25 x 70)

@@ -5,40 +5,124 @@ The block is built by OpenROAD-flow-scripts (ORFS) on IHP SG13G2 from
 ``flow/config.mk``, with our own hooks in ``flow/scripts``. Synthesis,
 floorplan, power grid, scan and placement are described in :doc:`floorplan`.
 This note covers the stages after placement: the clock tree with its early
-SRAM branch, timing repair, routing, fill, GDS and the hand-off views. Every
-stage writes its own database into ``build/flow/results``, so a later stage
-can be run again on its own.
+SRAM branch, timing repair, routing, fill, the ECO on the routed database,
+GDS and the hand-off views. Every stage writes its own database into
+``build/flow/results``, so a later stage can be run again on its own.
 
 Make targets
 ------------
 
 Every target runs from the project's root and rebuilds what it needs first.
+The targets are in ``backend.mk``.
 
-================  ==========================================================
-target            result
-================  ==========================================================
-``make cts``      ``4_cts.odb``: clock tree, early SRAM branch, repair
-``make grt``      ``5_1_grt.odb``: global route, repair, antenna diodes
-``make route``    ``5_route.odb``: detailed route and fill
-``make finish``   ``6_final.odb``, ``6_final.v``, ``6_final.gds``, final report
-``make views``    the hand-off views in ``build/views``
-``make signoff``  the whole flow to GDS and views, the sign-off command and
-                  our own checks
-================  ==========================================================
+================  ==========================  ===================================
+target            databases                   contents
+================  ==========================  ===================================
+``make cts``      ``4_cts.odb``               clock tree, early SRAM branch,
+                                              repair at both corners
+``make grt``      ``5_1_grt.odb``             global route, its repair, antenna
+                                              diodes
+``make route``    ``5_2_route.odb``,          detailed route, fill, then the ECO
+                  ``5_3_fillcell.odb``,       on extracted parasitics, whose
+                  ``5_4_eco.odb``             database is copied to
+                                              ``5_route.odb``
+``make finish``   ``6_final.odb``,            final database, netlist and report,
+                  ``6_final.v``,              GDS
+                  ``6_final.gds``
+``make views``    ``build/views``             the hand-off views
+``make signoff``  ``build/signoff``           the whole flow to GDS and views, the
+                                              sign-off command and our own checks
+================  ==========================  ===================================
+
+Scan ports
+----------
+
+The scan chains are stitched after global placement (:doc:`floorplan`), but
+ORFS buffers the ports at the start of global placement, before the chains
+exist. The stitched chains then reached test_scan_in and test_scan_out with
+no buffer, and the scan enable pins sat on the test_scan_en port's own net
+beside its input buffer. Sign-off's port_buffers item failed on 13 ports in
+that state. ``scan_stitch.tcl`` now places an sg13g2_buf_2
+(``SCAN_PORT_BUFFER``) at each scan input and output pin, and it connects
+every scan enable pin to the output of the enable's existing input buffer.
+
+Parasitic estimates
+-------------------
+
+Sign-off extracts with the kit's nominal rules and takes 1.12 times their
+capacitance at the slow corner and 0.88 times at the fast. The platform's
+``setRC.tcl`` reads low against that. In the first full pass (run
+full-b1679b6) its estimates at global route were about 12% below nominal
+extraction on nets over 50 fF, and the repair left weak drivers on long
+wires. After routing, sign-off found:
+
+- setup -1.335 ns, at a flop driving 199 fF with 1.26 ns of slew
+- recovery -0.597 ns on the reset tree, at an sg13g2_buf_1 driving 315 fF
+  with 1.99 ns of slew
+- 54 pins over the slew limit and 33 over the capacitance limit
+
+``set_rc.tcl`` replaces the platform's estimates by corner. It is sourced at
+the start of the clock-tree stage (from ``cts_sram_split.tcl``) and before
+global route (``PRE_GLOBAL_ROUTE_TCL``), and every repair before the ECO
+works with it. The slow scale of 1.25 is sign-off's 1.12 applied on top of the 12%
+that the estimate was missing (1.12 x 1.12).
+
+=========================  =====  ==========================================
+setting                    value  effect
+=========================  =====  ==========================================
+``RC_CAP_SCALE_SLOW``      1.25   layer and wire capacitance at the slow
+                                  corner, times the platform's
+``RC_CAP_SCALE_FAST``      0.88   the same at the fast corner
+via resistance             LEF    the technology LEF's cut resistance, 20 ohm
+                                  for Via1 to Via4 where ``setRC.tcl`` has
+                                  2 ohm
+``SLEW_MARGIN``            20     percent of the slew limit that
+                                  ``repair_design`` leaves free
+``CAP_MARGIN``             20     percent of the capacitance limit left free
+=========================  =====  ==========================================
+
+Wire resistance per layer stays the platform's. The two margins are
+exported with the rest of the settings, so every ``repair_design`` in the
+flow leaves them free.
 
 Clock tree
 ----------
 
-Both clocks get a tree from the stock builder. Liberty's fanout limit of 8
-binds clock nets on this kit too, so sinks are clustered in eights
-(``CTS_CLUSTER_SIZE``), and long branches get a buffer every 100 um
-(``CTS_BUF_DISTANCE``). Each clock gate's output net gets a tree of its own
-below the gate. On the development database (see below) the tree builder
-still left, after legalisation, trunk nets of up to 800 um with a register
-at their far end, and 33 clock pins over the 150 ps slew limit at the
-typical corner (worst 0.44 ns). ``cts_repair.tcl`` therefore buffers every
-clock wire longer than 300 um (``CLOCK_MAX_WIRE_UM``) with
-``repair_clock_nets``, which brought the worst to 109 ps with 262 buffers.
+Both clocks get a tree from the stock builder. The first five settings
+below reach it through ``CTS_ARGS``, and ``cts_repair.tcl`` applies the
+last.
+
+=====================  ==========================  ================================
+setting                value                       reason
+=====================  ==========================  ================================
+``CTS_CLUSTER_SIZE``   8                           Liberty's fanout limit of 8 binds
+                                                   clock nets too
+``CTS_BUF_DISTANCE``   100 um                      keeps the register tree long
+                                                   enough for the SRAM branch
+``CTS_ROOT_BUFFER``    sg13g2_buf_16
+``CTS_BUFFERS``        sg13g2_buf_4, sg13g2_buf_8  branches
+``CTS_LEAF_BUFFER``    sg13g2_buf_4                sink clusters
+``CLOCK_MAX_WIRE_UM``  300 um                      longest clock wire left
+                                                   unbuffered after legalisation
+=====================  ==========================  ================================
+
+Left to its own choice, the builder made every clock buffer an sg13g2_buf_16
+(3,200 of them, 0.145 mm² in the first full pass). The smaller branch and
+leaf buffers save 0.06 mm² of cell area (run cts-buffers, 0.976 against
+1.036 mm² after the tree), and the SRAM branch is still 1.10 ns early at the
+slow corner and 0.47 ns at the fast. With buffers every 200 um the register
+tree became so short that the SRAM branch fell to 0.68 and 0.30 ns early,
+under what the clocking plan asks, so the distance stays at 100 um.
+
+Each clock gate's output net gets a tree of its own below the gate. After
+legalisation the builder still left trunk nets of up to 800 um with a
+register at their far end, and clock pins over the 150 ps slew limit (worst
+0.44 ns at the typical corner). ``cts_repair.tcl`` therefore buffers every
+clock wire longer than ``CLOCK_MAX_WIRE_UM`` with ``repair_clock_nets``,
+which brought the worst to 109 ps.
+
+Early SRAM branch
+-----------------
 
 The SRAM clock pins (CLK and BIST_CLK of every port, 36 pins on 12 macros)
 must see the edge at least 0.75 ns ahead of the register mean at the slow
@@ -55,16 +139,29 @@ get a branch of their own, built by script around the register tree:
   just beyond the 10 um halo, driving its two or four clock pins. The macros
   form rows by the height of those buffers, and each row gets an
   sg13g2_buf_16 at the middle of its macros. The row buffers form a spine
-  from a root buffer at the core_clk pin: the south row, the two middle rows
-  through the gap between the middle-strip macros, and the north strip.
+  from a root buffer at the core_clk pin, held 20 um inside the core: the
+  south row, the two middle rows through the gap between the middle-strip
+  macros, and the north strip.
 
 The widest fan-out is seven, on the south row's buffer, which also drives
-the next row buffer. We first let the tree builder buffer the branch net
-alone. It clustered pins of macros far apart, put leaf buffers up to
-700 um from their pins, and left 0.3 to 0.54 ns of slew at the macros at
-the typical corner. The spine gives 53 to 62 ps at the slow corner.
-``cts_repair.tcl`` prints each macro's margin at both corners once the
-tree is built.
+the next row buffer. The tree builder, run on the branch net alone,
+clustered pins of macros far apart, put leaf buffers up to 700 um from
+their pins and left 0.3 to 0.54 ns of slew at the macros at the typical
+corner, where the spine gave 53 to 62 ps at the slow corner.
+
+The clock mux's core_clk input (``u_cfg_clk_mux.u_cell/A1``) sits on the
+same net as the SRAM clock pins. ``cts_sram_split.tcl`` finds it by
+``CLOCK_MUX_PATTERN`` on that net and takes it off before the tree, and
+``cts_sram_branch.tcl`` hangs it on the branch's root buffer. Left on the
+net, it became a leaf of the core_clk tree, and in shift mode the cfg_clk
+domain had that tree's delay twice. Its registers were then 2.81 ns behind
+the core_clk mean at the slow corner, against the port skew limit of 1.2 ns,
+and scan data into them missed hold by up to 3.06 ns (run full-b1679b6).
+
+Either script stops the run if it finds no SRAM clock pin or no mux input on
+a clock port's net. ``cts_repair.tcl`` prints each macro's margin at both
+corners once the tree is built, and ``check-sram-clock`` measures it again
+on the latest database (:doc:`own_checks`).
 
 Port budgets and repair
 -----------------------
@@ -74,15 +171,17 @@ clock arrival, which exists only once the tree is built. ORFS's own repair
 after the tree would still time the ports from the ideal edge, so it is
 skipped (``SKIP_CTS_REPAIR_TIMING = 1``). ``cts_repair.tcl`` sets
 ``::clock_tree_built``, reads ``func.sdc`` again from ``FUNC_SDC`` (ORFS has
-unset ``SDC_FILE`` at this stage) and then runs, with placement parasitics:
+unset ``SDC_FILE`` at this stage) and then runs, with placement parasitics
+from ``set_rc.tcl``:
 
-1. ``repair_design`` for slew, capacitance and fanout;
+1. ``repair_design`` for slew, capacitance and fanout, with the margins
+   above
 2. ``repair_timing`` for setup and hold at both corners of ``CORNERS``, with
-   a hold margin of 0.05 ns (``HOLD_SLACK_MARGIN``);
-3. detailed placement and a placement check.
+   a hold margin of 0.05 ns (``HOLD_SLACK_MARGIN``)
+3. detailed placement and a placement check
 
 The SDC that ORFS writes after this hook carries the post-tree port delays,
-so global route and the final report time the ports the same way.
+so global route, the ECO and the final report time the ports the same way.
 
 Global route
 ------------
@@ -90,25 +189,73 @@ Global route
 The layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and
 Metal5) are set with the floorplan by ``fastroute.tcl`` and stay in the
 database. The global router stops the flow on any overflow. ORFS then
-repairs design and timing once more with global-route parasitics.
+repairs design and timing once more with global-route parasitics, scaled by
+``set_rc.tcl``.
 
 Antenna diodes are inserted by ``route_antennas.tcl``
-(``POST_GLOBAL_ROUTE_TCL``) with a 30% margin on every ratio, in place of
-the stock pass, which has none. A violation left for after detailed routing
+(``POST_GLOBAL_ROUTE_TCL``) with a 30% margin on every ratio
+(``ANTENNA_RATIO_MARGIN_PCT``), in place of the stock pass, which has none
+(``SKIP_ANTENNA_REPAIR = 1``). A violation left for after detailed routing
 costs another run of the detailed router.
 
-Detailed route, fill and GDS
-----------------------------
+Detailed route and fill
+-----------------------
 
-Detailed routing is stock, with ORFS's antenna rounds after it. Fill uses
-``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone, because the kit's decap cells
-can break M1.b next to routed wires. The fill cells hold nothing but the
-rails. The final stage joins every new cell to the supplies, extracts
-parasitics, writes ``6_final.odb``, ``6_final.v`` and the DEF, and KLayout
-streams the GDS with the kit's SRAM layouts merged. The platform's layer
-map puts pin shapes and their labels on the kit's pin and text layers,
-TopMetal2 taps included. No GDS of this block has been streamed yet, so
-that is still to be seen in one.
+Detailed routing is stock, with ORFS's antenna rounds after it
+(``5_2_route.odb``). Fill uses ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone
+(``5_3_fillcell.odb``), because the kit's decap cells can break M1.b next to
+routed wires. The fill cells hold nothing but the rails.
+
+ECO on the routed database
+--------------------------
+
+The repair before routing works from estimates, and some misses show only
+in extraction. ``make route`` therefore ends with an ECO on the filled
+database:
+
+1. ``views_spef.tcl`` extracts ``5_3_fillcell.odb`` (``SPEF_STAGE``) into
+   ``build/eco`` the same way as for the hand-off views, which is how
+   sign-off extracts.
+2. ``eco_repair.tcl`` loads the database with ``5_route.sdc``, reads the slow
+   and fast SPEF for their corners and reports slack, slew and capacitance.
+3. It removes the fill and repairs slew and load, then setup, then hold, and
+   legalises.
+4. Every signal and clock net on a cell that is new, resized or moved loses
+   its wires. Incremental global route, detailed route and one antenna round
+   (repair and detailed route again, only if ``check_antennas`` finds a
+   violation) route those nets again.
+5. Fill goes back in, and the result is written as ``5_4_eco.odb`` and
+   ``5_4_eco.sdc``, which ``backend.mk`` copies to ``5_route.odb`` and
+   ``5_route.sdc`` for the finish.
+
+On the database of the first full pass (run full-b1679b6) the ECO's starting
+slack was exactly sign-off's, -1.335 ns for setup and -0.083 ns for hold at
+the slow corner. Its repair reached +0.021 ns of setup slack before routing
+again:
+
+=============================  =====
+repair                         count
+=============================  =====
+setup endpoints repaired       126
+cells resized for setup        39
+buffers for slew and load      126
+hold buffers                   120
+=============================  =====
+
+The nets that the repair creates or changes carry neither extracted nor
+estimated parasitics, and the log warns that they are timed with wire load models (EST-0027).
+The +0.021 ns is therefore a figure before routing, and only extraction of
+the ECO's own database shows what it holds. Later figures are in the run
+records under ``runs/``.
+
+Finish and GDS
+--------------
+
+The final stage starts from ``5_route.odb``. It joins every new cell to the
+supplies, extracts parasitics, writes ``6_final.odb``, ``6_final.v`` (without
+physical-only cells) and the DEF, and KLayout streams the GDS with the kit's
+SRAM layouts merged. The platform's layer map puts pin shapes and their
+labels on the kit's pin and text layers, TopMetal2 taps included.
 
 Hand-off views
 --------------
@@ -148,93 +295,8 @@ Sign-off
 
 ``make signoff`` builds the flow to GDS and the views, runs ``signoff run
 signoff/baldachin_sfb.toml`` into ``build/signoff/baldachin_sfb``, and then
-our own checks: ``check-floorplan``, ``check-scan``, ``check-reset-x``,
-``check-power-grid`` and ``check-sram-clock``. Each step writes its log to
-``build/signoff/logs``, and a failing step does not stop the others. The
-target prints a line for each step, PASS or FAIL with the last line of its
-log, and exits non-zero if any step failed.
-
-Development runs
-----------------
-
-We developed the hooks on a placed database of an earlier RTL and the
-earlier outline (core 2,030.4 by 1,353.2 um, 53,339 placed cells, 64.5%
-utilisation, setup about -8 ns at the slow corner before repair). Setup
-repair was switched off for these runs with a setup margin of -20 ns, since
-the RTL is being pipelined, and nothing below is a timing result of the
-design. Times are wall clock with ``NUM_CORES = 8``.
-
-The clock stage took 4 min 6 s with a peak of 0.80 GB. The spine came out
-as follows:
-
-===========  ===========================  ==================================
-spine        row buffer at (um)           macros
-===========  ===========================  ==================================
-row 0        (1023.9, 148.9)              u_sch1a to u_sch3b (6)
-row 1        (1030.1, 525.5)              u_l2q, u_l3q
-row 2        (1030.1, 832.4)              u_lq2, u_lq3
-row 3        (738.3, 1213.5)              u_lq0, u_lq1
-===========  ===========================  ==================================
-
-Each macro's latest clock pin came out ahead of the register mean by:
-
-=================  ==========  ==========
-macro              slow (ns)   fast (ns)
-=================  ==========  ==========
-u_sch1a            1.958       0.932
-u_sch1b            1.982       0.956
-u_sch2a            2.147       1.035
-u_sch2b            2.075       0.999
-u_sch3a            1.912       0.921
-u_sch3b            1.888       0.897
-u_l2q              1.848       0.885
-u_l3q              1.676       0.826
-u_lq2              1.615       0.777
-u_lq3              1.540       0.748
-u_lq0              1.097       0.533
-u_lq1              1.219       0.583
-=================  ==========  ==========
-
-These are placement-parasitic figures from the flow's own report. The
-north strip comes last on the spine. ``repair_clock_nets`` put five
-repeaters on the spine's links (two on the 680 um link to the north strip),
-and the north strip's margin at the slow corner fell from 1.42 ns in the
-run before it to 1.10 ns. Hold repair after the tree inserted 1,607
-buffers, and left +0.097 ns at the slow corner and -0.003 ns at the fast
-corner.
-
-Global route did not reach zero overflow on this database. With the
-floorplan's adjustments it ended at 32 to 34 overflows, all at the four
-corners of the middle strip (x 302 to 331 um and 1742 um, y 532 to 547 um
-and 785 to 835 um), where the north-south traffic turns round the strip
-ends. We tried other settings with ``global_route`` alone:
-
-===================================================  ==========
-setting                                              overflow
-===================================================  ==========
-floorplan adjustments (Metal3 0.5, Metal5 0.15)      32 to 34
-Metal3 0.45, Metal5 0.05                             11
-Metal3 0.45, Metal5 0.05, ``set_macro_extension 0``  11
-Metal3 0.3, Metal5 0.0                               6
-``-use_cugr``                                        373
-===================================================  ==========
-
-In every run one gcell at the south-west corner of ``u_l2q`` (x 302.4 to
-309.6 um, y 540 to 547.2 um) had no horizontal capacity at all and carried
-8 to 12 nets, so no layer adjustment clears it. It needs the floorplan's
-attention, and the final placement at 52% utilisation will lighten the
-traffic there. The detailed-route step stops on a global route that still
-has overflow, so detailed route, fill, the final report and GDS were not
-run. The view
-scripts were run on the global-route database for LEF, SDC and Liberty.
-The SPEF step stops there for want of routed wires, as it should.
-
-With congestion allowed, the global-route stage without its own repair took
-14 min 13 s with a peak of 1.79 GB: 5 min 14 s of pin access, 6 min 38 s of
-routing and 1 min 54 s of antenna repair. The antenna hook found 118
-violations with its margin and cleared them with 134 diodes and 23 jumpers.
-With the stage's repair, the worst hold slack read -1.25 ns at global
-route against -0.003 ns after the tree, on 2,179 endpoints, the worst of
-them on scan data inputs (SCD). That repair had brought the total to
--92 ns with 2.5% more area after 40 minutes when we stopped it. The cause
-is not yet found.
+our own checks on the final database: ``check-floorplan``, ``check-scan``,
+``check-reset-x``, ``check-power-grid`` and ``check-sram-clock``. Each step
+writes its log to ``build/signoff/logs``, and a failing step does not stop
+the others. The target prints a line for each step, PASS or FAIL with the
+last line of its log, and exits non-zero if any step failed.
