@@ -7,7 +7,7 @@ HB_TAPS ?= 11
 .PHONY: help package check-package function bench coverage mutants ci ci-function ci-flow
 
 help:
-	@echo "make function       lock, design, bench and mutants checks (sign-off)"
+	@echo "make function       lock, design, bench, mutants and coverage checks (sign-off)"
 	@echo "make bench          lock, design and bench only"
 	@echo "make place          flow through placement"
 	@echo "make early          early sign-off on the placed database"
@@ -29,7 +29,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 include flow.mk
 include checks.mk

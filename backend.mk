@@ -91,7 +91,7 @@ signoff: finish views
 	@failed=0; : > $(SIGNOFF_LOGS)/summary.txt; \
 	for step in signoff-run $(SIGNOFF_CHECKS); do \
 	  echo "running $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
 	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
@@ -103,5 +103,6 @@ signoff: finish views
 	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) sign-off steps failed"; \
 	test $$failed -eq 0
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)

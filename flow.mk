@@ -54,9 +54,10 @@ early: $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC)
 	  > $(FLOW_REPORTS)/early.log 2>&1; status=$$?; cat $(FLOW_REPORTS)/early.log; exit $$status
 
 # The placed database by default; make signoff names the final one
-FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_DB    ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_STAGE ?= placed
 check-floorplan: $(FLOORPLAN_DB)
-	CHECK_DB=$(FLOORPLAN_DB) CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_STAGE=$(FLOORPLAN_STAGE) CHECK_CONFIG=$(FLOW_CONFIG) \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 check-floorplan-selftest: $(FLOW_RESULTS)/3_place.odb

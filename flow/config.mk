@@ -62,10 +62,12 @@ export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MA
 export DIE_AREA  := $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH_UM), \
   2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT_UM) }')
 
-# The floorplan check holds the placed cells and macros to this share of the
-# core, in percent.
-export TARGET_UTILIZATION        = 52
-export UTILIZATION_TOLERANCE_PCT = 3
+# The floorplan check holds the final cells and macros to this share of the
+# core, in percent, and the placed ones to it less the share that the clock
+# tree, hold and repair cells add after placement.
+export TARGET_UTILIZATION          = 52
+export UTILIZATION_TOLERANCE_PCT   = 3
+export UTILIZATION_AFTER_PLACE_PCT = 4
 
 # FLOORPLAN
 export MACRO_GAP_UM        = 40

@@ -174,8 +174,13 @@ proc check_database {} {
   }
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  # The clock tree, hold and repair cells come after placement, so a placed
+  # database is held to the target less their share.
   set target [setting TARGET_UTILIZATION]
   set tolerance [setting UTILIZATION_TOLERANCE_PCT]
+  if {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "final"} {
+    set target [expr {$target - [setting UTILIZATION_AFTER_PLACE_PCT]}]
+  }
   note [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2), target %s +- %s" $utilisation $cell_area $macro_area $target $tolerance]
   if {abs($utilisation - $target) > $tolerance} {
     fail [format "utilisation %.1f%% is outside %s +- %s%%" $utilisation $target $tolerance]
