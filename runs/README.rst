@@ -75,3 +75,36 @@ ties and repair buffers, without fill; area is standard-cell area.
      - 0.841
      - 42,819
      - :doc:`placed_a071add`
+   * - full-b1679b6
+     - b1679b6
+     - whole pass: 6_final, sign-off
+     - -1.335
+     - -25.18
+     - -0.083 / -0.053 (func)
+     - 0
+     - 0
+     - 1.017
+     - 48,276
+     - :doc:`full_b1679b6`
+   * - place-b-rtl
+     - 97ad3e6, flow of a0f2ade
+     - 4_cts after repair; 5_1_grt
+     - +0.082
+     - 0
+     - +0.132 / +0.007
+     - 0
+     - not run
+     - not read
+     - not read
+     - :doc:`rtl_margin`
+   * - cts-buffers
+     - 97ad3e6, flow of 2414bc9
+     - 4_cts after repair, three tree settings
+     - -0.053
+     - not read
+     - +0.092 / +0.024
+     - not run
+     - not run
+     - 0.976
+     - 48,747
+     - :doc:`cts_buffers`
