@@ -25,7 +25,9 @@ it.
   at its full rate and the link carries one sample a cycle. The switch waits
   until its initial grants have arrived before it sends, which keeps slots
   from starting on a single sample. It stops a slot only at a whole round of
-  that slot and zeroes every pool while sw_ready is low.
+  that slot and zeroes every pool while sw_ready is low. A slot keeps its link
+  cycles only while it sends at the width they were placed for, and core reset
+  frees them all, so a slot configured anew is offered once a round per unit.
 - The schedule loader writes every entry of the three shadow tables through
   SCHED_PTR and SCHED_DATA and swaps, at once while run is 0 or at a frame
   boundary while run is 1. Tables are built for any slot configuration,
@@ -158,9 +160,13 @@ run                    what it checks                                           
                        dropped; full rate with a switch that uses only four
                        credits a unit (no underflow, no gap between a slot's
                        credits above 12 cycles); a two-unit slot narrowed to
-                       one and a slot added beside it; a unit filled while run
-                       is 0 is not drained, and its slot enabled again before
-                       it drained gives ERROR.leaf_full.
+                       one and a slot added beside it. With run at 0 a slot
+                       spends its 128 credits into its unit with no error,
+                       and the unit is not drained. Enabled again before it
+                       drained, the slot gives ERROR.leaf_full, and once the
+                       switch has spent every credit, one more sample gives
+                       ERROR.no_credit, since a sample dropped at a full leaf
+                       spends its credit.
 ``+test=review``       widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
                        order in each of 32 rounds; forced gaps one, two and        DR-5
                        three samples into a round of the wide slots; slot 1
@@ -202,6 +208,9 @@ Not checked
   test_mode and scan, which have their own scripts.
 - The MBIST fail path of the single-port macros and the order of the March
   elements, beyond the run's length.
+- The unit that the next sample of a wide slot goes to after one of its
+  samples was dropped at a full leaf. The runs overfill only the leaf of a
+  one-unit slot.
 - The stale filter state left when run is cleared in traffic. After MBIST
   in ``+test=mbist`` the first 64 rounds of outputs are not compared.
 - The reset synchronisers' timing in test mode, beyond sw_ready coming back

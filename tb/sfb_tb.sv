@@ -521,6 +521,7 @@ module sfb_tb;
       send_on[s] = 1'b0;
       paused[s] = 1'b0;
     end
+    for (int k = 0; k < 8; k++) link_map[k] = -1;
   end
 
   task automatic core_clocks(input int count);
@@ -676,8 +677,15 @@ module sfb_tb;
     int order2[4] = '{0, 2, 1, 3};
     int order4[2] = '{0, 1};
     bit placed[8];
+    int cycles_held[8];
+
+    // A slot keeps its cycles only if it still sends at the width they were placed for
+    for (int s = 0; s < 8; s++) cycles_held[s] = 0;
+    for (int k = 0; k < 8; k++) if (link_map[k] >= 0) cycles_held[link_map[k]]++;
     for (int k = 0; k < 8; k++) begin
-      if (link_map[k] >= 0 && !send_on[link_map[k]]) link_map[k] = -1;
+      if (link_map[k] >= 0 && (!send_on[link_map[k]] || cycles_held[link_map[k]] != slot_width[link_map[k]])) begin
+        link_map[k] = -1;
+      end
     end
     for (int s = 0; s < 8; s++) placed[s] = 1'b0;
     for (int k = 0; k < 8; k++) if (link_map[k] >= 0) placed[link_map[k]] = 1'b1;
@@ -1346,7 +1354,7 @@ module sfb_tb;
     int bases[8] = '{0, 2, 4, 0, 0, 0, 0, 0};
     int gains[8] = '{64, 100, 50, 64, 64, 64, 64, 64};
     int units[8];
-    logic [31:0] data;
+    int filled_from;
 
     // No credits while run is 0; a sample with none is dropped
     configure(widths, bases, gains, 8'h07, 8, 1'b0, 0);
@@ -1394,14 +1402,20 @@ module sfb_tb;
     stop_run();
     check_error(32'h0, "credit, narrowing");
 
-    // Slot 0 refilled to 128 entries while stopped, then enabled again before it
-    // drained: the new grant overfills unit 0
+    // Slot 0 spends the 128 credits it holds with run at 0, which fills unit 0 with
+    // nothing read. Enabled again before it drained, its new grant overfills unit 0.
+    filled_from = samples_out[0];
     send_on[0] = 1'b1;
-    build_link_map();
+    send_left[0] = QUEUE_ENTRIES;
     for (int k = 0; k < 8; k++) link_map[k] = 0;
-    for (int k = 0; k < 2000 && pool[0] > 0; k++) core_clocks(1);
-    send_on[0] = 1'b0;
+    for (int k = 0; k < 2000 && send_left[0] != 0; k++) core_clocks(1);
     core_clocks(8);
+    send_on[0] = 1'b0;
+    if (samples_out[0] - filled_from != QUEUE_ENTRIES || pool[0] != 0) begin
+      fail($sformatf("credit: slot 0 sent %0d samples with run at 0 and holds %0d credits, expected %0d and 0",
+                     samples_out[0] - filled_from, pool[0], QUEUE_ENTRIES));
+    end
+    check_error(32'h0, "credit, unit 0 filled with run at 0");
     reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled");
     disable_slot(0);
     zero_pool(0);
@@ -1415,9 +1429,19 @@ module sfb_tb;
     send_on[0] = 1'b0;
     note($sformatf("credit: slot 0 received %0d credits and sent %0d samples after it was enabled again",
                    credits_in[0], samples_out[0]));
-    reg_read(ERROR, data);
-    if (data[3:0] !== ERR_LEAF_FULL) fail($sformatf("credit: ERROR reads %08h, expected leaf_full alone", data));
+    check_error(ERR_LEAF_FULL, "credit, slot 0 enabled again before unit 0 drained");
     stop_run();
+
+    // A sample dropped at a full leaf spends its credit in the block's count as well,
+    // so once the switch has spent every credit it holds, one more sample finds none
+    send_on[0] = 1'b1;
+    for (int k = 0; k < 2000 && pool[0] != 0; k++) core_clocks(1);
+    send_on[0] = 1'b0;
+    core_clocks(8);
+    reg_write(ERROR, ERR_LEAF_FULL);
+    stray_slot = 0;
+    core_clocks(4);
+    check_error(ERR_NO_CREDIT, "credit, a sample after every credit was spent into a full leaf");
   endtask
 
   // Second review: forced underflow on wide slots, several legal orders, a lone
