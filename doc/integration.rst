@@ -9,8 +9,9 @@ Ports and registers are specified in :doc:`interface`, and the port budgets
 are derived in :doc:`constraints`.
 
 The outline is a 3:2 rectangle, long side east-west, fixed at RTL freeze for
-52% utilisation. The first estimate is a core of about 2,030 by 1,355 um. The
-LEF abstract carries the frozen size.
+52% utilisation: a die of 2,259.36 by 1,515.78 um (3.425 mm²) around a core
+of 2,228.64 by 1,485.54 um (:doc:`floorplan`). The LEF abstract carries the
+frozen size.
 
 Views
 -----

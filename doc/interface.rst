@@ -53,6 +53,10 @@ The link is sampled on the rising edge of core_clk.
 - The switch sends a sample for slot s only while it holds a credit for s,
   and spends one credit per sample. A sample for a slot that holds no credit
   in the block's own count is dropped and sets ERROR.no_credit.
+- A sample that holds a credit but finds its leaf queue full is dropped and
+  sets ERROR.leaf_full. It still spends its credit in the block's count and
+  takes its place in the slot's unit order, so the next sample of the slot
+  goes to the next unit.
 - Each cycle with sw_credit_valid high gives the switch one credit for slot
   sw_credit_slot. A credit is either returned (a leaf read freed an entry)
   or granted (a slot was enabled, or sw_ready rose). A returned credit leaves
