@@ -108,7 +108,7 @@ export SCAN_PORT_BUFFER = sg13g2_buf_2
 # PARASITIC ESTIMATES
 # Capacitance scale by corner for the repair at and after the clock tree
 # (set_rc.tcl), with repair of slew and load leaving a fifth of the limit
-# free, from the gap between estimates and extraction in run route-a0f2ade.
+# free, from the gap between estimates and extraction in run full-b1679b6.
 export RC_CAP_SCALE_SLOW    = 1.25
 export RC_CAP_SCALE_FAST    = 0.88
 export SLEW_MARGIN          = 20

@@ -2,7 +2,7 @@
 # Sign-off extracts with the kit's nominal rules and takes 1.12 times their
 # capacitance at the slow corner and 0.88 times at the fast. On nets over
 # 50 fF the platform's estimate at global route read another 12% below that
-# extraction (run route-a0f2ade), and repair then left weak drivers on long
+# extraction (run full-b1679b6), and repair then left weak drivers on long
 # wires. The slow corner therefore estimates with 1.25 times the platform's
 # capacitance and the fast corner with 0.88 times. Vias take the cut
 # resistance of the technology LEF, which extraction also uses, in place of
