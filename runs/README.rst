@@ -108,3 +108,14 @@ ties and repair buffers, without fill; area is standard-cell area.
      - 0.976
      - 48,747
      - :doc:`cts_buffers`
+   * - full-aab7ca4
+     - aab7ca4 (RTL 97ad3e6)
+     - whole pass with ECO: 6_final, sign-off
+     - +0.093
+     - 0
+     - func +0.112 / +0.039; shift -1.810 / -0.822
+     - 0
+     - 0
+     - 0.994
+     - 49,727
+     - :doc:`full_aab7ca4`

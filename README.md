@@ -9,30 +9,48 @@ to the port formatter. It is one flat block in IHP SG13G2 at 133 MHz, with 12
 SRAM macros (six two-port queues, six single-port schedule tables), taken from
 SystemVerilog RTL to GDS with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed database of run place-a071add (runs/placed_a071add.rst).
+The picture is the final database of run full-aab7ca4 (runs/full_aab7ca4.rst).
 
-The design is **not signed off**: see the table and signoff/pending.
+The RTL is frozen at commit 97ad3e6 (HB_TAPS = 11), and the outline was
+derived from it for 52% utilisation: core 2,228.64 x 1,485.54 um, die
+2,259.36 x 1,515.78 um (3.425 mm², held as a goal in the sign-off
+configuration). doc/floorplan.rst gives the derivation. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/.
+
+The design is **not signed off**: functional mode meets timing at every
+corner, but shift mode misses hold, the ECO leaves slew, load and one antenna
+miss, and two Metal1 rail segments are over the current-density target. Each
+miss stands in signoff/pending with its figure.
 
 ## Targets
 
 Figures name the run and commit that gave them; runs/README.rst has the run
-table and a record of each run.
+table and a record of each run. Run full-aab7ca4 is `make signoff` at
+aab7ca4 on the frozen RTL; run function-4c045a4 is `make function` plus the
+gate-level and crossing checks at 4c045a4 on the same netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | bench `+test=workload` (make bench), e73c689 |
-| setup, slow corner, both modes | >= 0 ns | not routed; placed, ideal clocks: -0.014 ns (func) | place-a071add, a071add |
-| hold, slow and fast, both modes | >= 0 ns | not routed; placed, ideal clocks: +0.004 / +0.001 ns (func) | place-a071add, a071add |
-| static IR drop at 1.25 x peak, per rail | 24 mV | not measured: no routed database | |
-| strap and via current at 1.25 x peak | < 70% of LEF DC limit | not measured: no routed database | |
-| utilisation at the frozen outline | 52% | not frozen; 50.5% at the present outline | place-a071add, a071add |
-| MBIST on all 12 macros, final netlist | pass | passes on the RTL only; no final netlist yet | bench `+test=mbist` (make bench), a071add |
-| placed cells (plan) | about 32,000 | 42,819 at HB_TAPS = 11 | place-a071add, a071add |
-| global route overflow (plan, DR-6) | 0 | 0 on the placed database, before the clock tree | place-a071add, a071add |
-| bench runs | all pass | 9 of 11; credit and core_reset open in signoff/pending | make bench, e73c689 |
-| mutants | 85% of 30, 70% of 20 | 70% and 90% (18 of 20), on a scratch draw with the credit run left out | runs/mutants_first.rst, fe22545 |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | function-4c045a4 |
+| setup, slow corner, func | >= 0 ns | +0.093 ns (typ +1.282, fast +1.679) | full-aab7ca4 |
+| setup, shift | >= 0 ns | +17.1 ns slow | full-aab7ca4 |
+| hold, func, slow / typ / fast | >= 0 ns | +0.112 / +0.072 / +0.039 ns | full-aab7ca4 |
+| hold, shift, slow / typ / fast | >= 0 ns | **-1.810 / -1.155 / -0.822 ns**, output hold -1.420 ns, removal -0.026 ns (fast); pending | full-aab7ca4 |
+| static IR drop at 1.25 x peak, per rail | 24 mV | 5.77 mV VDD, 5.38 mV VSS (4.62 / 4.31 mV at peak, typical corner) | full-aab7ca4 |
+| strap and via current at 1.25 x peak | < 70% of LEF DC limit | straps and vias at most 30.1% of the 70% bar (Metal5); **two Metal1 rail segments at 132% and 102% of it**; pending | full-aab7ca4 (own check) |
+| utilisation at the frozen outline | 52% | 52.56% of the routed core | full-aab7ca4 |
+| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist, four starts each | function-4c045a4 |
+| DRC, LVS | clean | 0 violations; LVS 11 of 11 | full-aab7ca4 |
+| electrical (slew, load) | within Liberty | **15 pins over slew, 5 over load** after the ECO; pending | full-aab7ca4 |
+| clock port skew, shift | 1.2 ns | **2.06 ns**; pending | full-aab7ca4 |
+| peak power (workload, typical) | plan: 70 mW | 141.2 mW, 45.5 mW of it clock | full-aab7ca4 |
+| placed cells (plan) | about 32,000 | 49,727 routed (43,952 synthesized) at HB_TAPS = 11 | full-aab7ca4 |
+| global route overflow (DR-6) | 0 | 0 | full-aab7ca4 |
+| bench runs | all pass | 11 of 11 on RTL, 22 of 22 gate-level | function-4c045a4 |
+| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | function-4c045a4 |
+| mutants | 85% of 30, 70% of 20 | **80% (24 of 30)**, control 80% (16 of 20); pending | function-4c045a4 |
 
 ## Tools
 
@@ -46,7 +64,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
     make ci
 
 This is what CI runs (`.ci/run`): the lock, design and bench checks of the
-sign-off with mutants, the flow through placement, the early sign-off on the
+sign-off with mutants and coverage, the flow through placement, the early sign-off on the
 placed database, the floorplan and scan target check, and the project's own
 check scripts with their bad-input cases.
 
@@ -69,11 +87,11 @@ check scripts with their bad-input cases.
 | target | does |
 |---|---|
 | `make bench` | lock, design and bench checks |
-| `make function` | the above with mutants |
+| `make function` | the above with mutants and coverage |
 | `make place` | synthesis, floorplan, placement |
 | `make early` | early sign-off on the placed database |
 | `make check-floorplan` | floorplan, pin, tap and scan targets |
-| `make signoff` | the whole flow to GDS, the whole sign-off, own checks |
+| `make signoff` | the whole flow to GDS with the ECO, the views, the whole sign-off, own checks (RECORD=1 writes runs/signoff.csv) |
 
 The design is hardened flat, so flat timing across a hierarchy does not
 apply.
