@@ -24,21 +24,8 @@ if {[llength $layer_rc] < 15 || [llength $wire_rc] != 6} {
   error "setRC.tcl of the platform no longer reads as expected"
 }
 
-set cut_ohms {}
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    lappend cut_ohms $layer $ohms
-  }
-}
-close $lef
+source [file join [file dirname [info script]] lef_cuts.tcl]
+set cut_ohms [::lef_cut_resistances $::env(TECH_LEF)]
 
 foreach corner $::env(CORNERS) {
   set scale [dict get $rc_scale $corner]

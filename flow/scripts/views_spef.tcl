@@ -9,21 +9,11 @@ if {[info exists ::env(SPEF_STAGE)]} {
 # Every stage sources the platform's setRC.tcl, which leaves its own cut
 # resistances in the database. Extraction takes the technology LEF's, as
 # sign-off does.
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    puts "$layer: $ohms ohm a cut"
-  }
+source [file join [file dirname [info script]] lef_cuts.tcl]
+foreach {layer ohms} [::lef_cut_resistances $::env(TECH_LEF)] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  puts "$layer: $ohms ohm a cut"
 }
-close $lef
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
