@@ -35,10 +35,12 @@ core      2,228.64 x 1,485.54 um (4643 sites  (15.36, 15.12)
 die       2,259.36 x 1,515.78 um, 3.425 mm²   (0, 0)
 ========  ==================================  =====================
 
-At freeze, cells and macros fill 52.0% of this core, and the floorplan check
-holds the placed design to 52 ± 3%. The die area of 3.425 mm² is the goal to
-hold from freeze on. The margins put the core origin on the Metal2 and Metal3
-track grids.
+At freeze, cells and macros fill 52.0% of this core. The floorplan check
+holds the final database to 52 ± 3% and the placed one to 48 ± 3%, because
+the clock tree, hold and repair cells add about four points after placement
+(48.3% placed and 52.56% routed in run full-aab7ca4). The die area of
+3.425 mm² is the goal to hold from freeze on. The margins put the core
+origin on the Metal2 and Metal3 track grids.
 
 The outline is set in one place, ``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in
 ``flow/config.mk``. Rows, macros, pins, grid and taps scale with it, because
