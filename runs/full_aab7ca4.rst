@@ -86,4 +86,7 @@ Next
   script after the tree, and repair hold in shift mode as well.
 - A second ECO round on the new extraction, with the antenna repair on the
   global route ahead of the detailed route.
-- Trace the two Metal1 rail segments.
+- Trace the two Metal1 rail segments. The cells within 40 um of them draw
+  under 0.05 mW (power/instances.tsv), against about 0.4 mA in one
+  segment, so the current passes through them from elsewhere, possibly from
+  the neighbouring schedule macros.
