@@ -138,7 +138,8 @@ run                    what it checks                                           
                        release. Samples offered through reset and right after
                        it are ignored, then dropped with ERROR.no_credit. Every
                        register reads its reset value and table a is active
-                       again. After reload and swap a new configuration with
+                       again, also after a reset with all eight slots enabled.
+                       After reload and swap a new configuration with
                        units that belong to no slot runs against the model.
 ``+test=cfg_reset``    cfg reset after the core saw a write (done, never           DR-3
                        acknowledged), before it saw one (not done), and while
@@ -154,8 +155,10 @@ run                    what it checks                                           
                        cycles; shadow writes, run and a second start refused
                        while busy; start refused in traffic with the traffic
                        unharmed; MBIST after run was cleared with the leaf
-                       queues full, then exactly 128 credits a slot and traffic
-                       against the model.
+                       queues nearly full and the switch still sending as
+                       sw_ready falls, with no ERROR.no_credit for samples
+                       taken before the fall, then exactly 128 credits a slot
+                       and traffic against the model.
 ``+test=credit``       no credit while run is 0; a sample with no credit is        DR-1, SR-2
                        dropped; full rate with a switch that uses only four
                        credits a unit (no underflow, no gap between a slot's
@@ -175,7 +178,9 @@ run                    what it checks                                           
                        pending refused and without effect; a lone two-unit slot
                        drains; a four-unit slot stopped with a backlog of
                        rounds drains with no enabled owner, and its credits
-                       still come back.
+                       still come back; a swap still pending when run is
+                       cleared takes effect at once (CTRL.swap clear and
+                       STATUS.active changed on the next read).
 ``+test=model``        the scoreboard against the Python model's vectors           all model rules
 =====================  ==========================================================  ==================
 

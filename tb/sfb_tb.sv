@@ -1093,12 +1093,14 @@ module sfb_tb;
     reg_finish(SLOT_CFG + 8'd6, data);
     if (data[26:0] !== 27'h0) fail($sformatf("core_reset: read across the reset returned %08h", data));
 
-    // A request in the first cfg_clk cycle after the release
+    // Every slot enabled, then a request in the first cfg_clk cycle after the release
+    for (int s = 0; s < 8; s++) enable_slot(s, 1, s, 64 + s);
     core_rst_n = 1'b0;
     core_clocks(3);
     #0.7;
     core_rst_n = 1'b1;
     reg_expect(SLOT_CFG + 8'd7, 32'h0, 32'h07FF_003F, "core_reset, access right after release");
+    check_reset_values(8'h00, "core_reset, after a reset with every slot enabled");
     core_clocks(1000);
     if (credit_total != 0) fail("core_reset: credits with nothing configured");
 
@@ -1317,20 +1319,22 @@ module sfb_tb;
     traffic_rounds(60);
     check_gaps(8'hFF, "mbist, traffic after the refused start");
 
-    // Run cleared in traffic; the switch spends its credits into the stopped queues
+    // Run cleared in traffic; the switch spends its credits into the stopped queues and
+    // is still sending as sw_ready falls. A sample taken in the last cycle with
+    // sw_ready high holds a credit, so it must not set ERROR.no_credit.
     stop_run();
     for (int k = 0; k < 1400; k++) begin
       bit spent = 1'b1;
-      for (int s = 0; s < 8; s++) if (pool[s] != 0) spent = 1'b0;
+      for (int s = 0; s < 8; s++) if (pool[s] > 16) spent = 1'b0;
       if (spent) break;
       core_clocks(1);
     end
     for (int s = 0; s < 8; s++) begin
-      if (pool[s] != 0) fail($sformatf("mbist: slot %0d still holds %0d credits with run at 0", s, pool[s]));
-      send_on[s] = 1'b0;
+      if (pool[s] > 16 || pool[s] == 0) fail($sformatf("mbist: slot %0d holds %0d credits with run at 0", s, pool[s]));
     end
-    build_link_map();
     run_mbist("mbist after traffic");
+    for (int s = 0; s < 8; s++) send_on[s] = 1'b0;
+    build_link_map();
     for (int s = 0; s < 8; s++) begin
       reg_expect(SLOT_START + 8'(s), 32'h0, 32'h1_0000, "mbist, started flags cleared");
     end
@@ -1452,6 +1456,7 @@ module sfb_tb;
     int gains[8] = '{0, 0, 0, 0, 64, 64, 100, 80};
     int units[8];
     int unsigned seed = $urandom;
+    int swap_round;
     logic [31:0] data;
 
     // Slots 4 to 7 carry widths 1, 1, 2, 4 on units 0, 1, 2-3 and 4-7
@@ -1513,7 +1518,30 @@ module sfb_tb;
     disable_slot(7);
     check_drain(8'hFC, 8'h00, "review, backlogs drained with no owner");
     check_pools_full(8'hC0, "review, after the backlogs");
-    stop_run();
+
+    // A swap still pending when run is cleared takes effect at once. Both tables
+    // hold the same words here, so the outputs do not depend on the swap's cycle.
+    for (int k = 0; k < 40; k++) begin
+      reg_read(ROUND, data);
+      if (data[4:0] <= 5'd8) break;
+      core_clocks(8 * (32 - data[4:0]));
+    end
+    swap_round = int'(data[15:0]);
+    raw_write(CTRL, CTRL_RUN | CTRL_SWAP);
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, 32'h7, "review, swap pending as run is cleared");
+    reg_expect(STATUS, 32'(1 - active_table), 32'h1, "review, STATUS.active after run was cleared with a swap pending");
+    reg_read(ROUND, data);
+    if ((int'(data[15:0]) - 1) / 32 != swap_round / 32) begin
+      fail($sformatf("bench: run cleared in round %0d, after the frame boundary that follows round %0d",
+                     data[15:0], swap_round));
+    end
+    active_table = 1 - active_table;
+    if (session_open) begin
+      session_model.swap_t.push_back(longint'(data[15:0]) * ROUND_CYCLES);
+      session_model.add_tables(table_mem[active_table]);
+    end
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
     check_error(32'h0, "review");
   endtask
 
