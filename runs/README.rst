@@ -5,6 +5,10 @@ Each row is one flow run that decided something. Slack is in ns at the slow
 corner (hold also at the fast corner), from the stage named, with the
 parasitics that stage has. Cells are placed standard cells with scan flops,
 ties and repair buffers, without fill; area is standard-cell area.
+Function-only runs (bench, gate-level, coverage, mutants) have records of
+their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
+figures of run full-aab7ca4, written by ``make signoff RECORD=1``, against
+which later sign-off runs are compared.
 
 .. list-table::
    :header-rows: 1

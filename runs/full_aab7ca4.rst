@@ -13,9 +13,9 @@ detailed route with its antenna round, 25 min of ECO, 10 min of finish and
 views, 45 min of sign-off (DRC 43 min) and 3 min of our own checks.
 
 The bench, gate-level, coverage and mutant figures here come from the bench
-before commit 4c045a4, under which two runs failed. Run function-4c045a4
-repeats those checks with the corrected bench on the same netlists; see
-below.
+before commit 4c045a4, under which two runs failed. Runs function-4c045a4
+and function-57caa38 repeat those checks with the corrected bench on the
+same netlists (:doc:`function_57caa38`).
 
 Sign-off
 --------

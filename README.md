@@ -20,20 +20,21 @@ configuration). doc/floorplan.rst gives the derivation. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in runs/.
 
 The design is **not signed off**: functional mode meets timing at every
-corner, but shift mode misses hold, the ECO leaves slew, load and one antenna
-miss, and two Metal1 rail segments are over the current-density target. Each
-miss stands in signoff/pending with its figure.
+corner and the bench, gate-level, coverage and mutant checks pass, but shift
+mode misses hold, the ECO leaves slew, load and one antenna miss, and two
+Metal1 rail segments are over the current-density target. Each miss stands
+in signoff/pending with its figure.
 
 ## Targets
 
 Figures name the run and commit that gave them; runs/README.rst has the run
 table and a record of each run. Run full-aab7ca4 is `make signoff` at
-aab7ca4 on the frozen RTL; run function-4c045a4 is `make function` plus the
-gate-level and crossing checks at 4c045a4 on the same netlists.
+aab7ca4 on the frozen RTL; run function-57caa38 is `make function` plus the
+gate-level and crossing checks at 57caa38 on the same netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | function-4c045a4 |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | function-57caa38 |
 | setup, slow corner, func | >= 0 ns | +0.093 ns (typ +1.282, fast +1.679) | full-aab7ca4 |
 | setup, shift | >= 0 ns | +17.1 ns slow | full-aab7ca4 |
 | hold, func, slow / typ / fast | >= 0 ns | +0.112 / +0.072 / +0.039 ns | full-aab7ca4 |
@@ -41,16 +42,16 @@ gate-level and crossing checks at 4c045a4 on the same netlists.
 | static IR drop at 1.25 x peak, per rail | 24 mV | 5.77 mV VDD, 5.38 mV VSS (4.62 / 4.31 mV at peak, typical corner) | full-aab7ca4 |
 | strap and via current at 1.25 x peak | < 70% of LEF DC limit | straps and vias at most 30.1% of the 70% bar (Metal5); **two Metal1 rail segments at 132% and 102% of it**; pending | full-aab7ca4 (own check) |
 | utilisation at the frozen outline | 52% | 52.56% of the routed core | full-aab7ca4 |
-| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist, four starts each | function-4c045a4 |
+| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist, four starts each | function-57caa38 |
 | DRC, LVS | clean | 0 violations; LVS 11 of 11 | full-aab7ca4 |
 | electrical (slew, load) | within Liberty | **15 pins over slew, 5 over load** after the ECO; pending | full-aab7ca4 |
 | clock port skew, shift | 1.2 ns | **2.06 ns**; pending | full-aab7ca4 |
 | peak power (workload, typical) | plan: 70 mW | 141.2 mW, 45.5 mW of it clock | full-aab7ca4 |
 | placed cells (plan) | about 32,000 | 49,727 routed (43,952 synthesized) at HB_TAPS = 11 | full-aab7ca4 |
 | global route overflow (DR-6) | 0 | 0 | full-aab7ca4 |
-| bench runs | all pass | 11 of 11 on RTL, 22 of 22 gate-level | function-4c045a4 |
-| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | function-4c045a4 |
-| mutants | 85% of 30, 70% of 20 | **80% (24 of 30)**, control 80% (16 of 20); pending | function-4c045a4 |
+| bench runs | all pass | 11 of 11 on RTL, 22 of 22 gate-level | function-57caa38 |
+| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | function-57caa38 |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), control 80% (16 of 20) | function-57caa38 |
 
 ## Tools
 
