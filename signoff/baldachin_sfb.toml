@@ -65,12 +65,6 @@ from = ["u_regport.req_level", "u_regport.ack_level"]
 reason = "request and acknowledge levels of the register port handshake"
 
 [[crossing]]
-scheme = "other"
-from = ["u_cfg_rst.second_stage"]
-to = ["test_scan_out"]
-reason = "a cfg_clk flop that ends a scan chain drives its scan output, which is read only in shift mode, where both domains run on core_clk; func.sdc cuts setup to these pins. Which cfg_clk flop ends a chain follows the stitching by location, so this name follows the placement (chain 3 ends on it from commit 9126cb5 on)"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regport.held_addr", "u_regport.held_we", "u_regport.held_wdata", "u_regport.read_hold"]
 reason = "held while the request or acknowledge level that qualifies them is stable; the receiving side loads them on the synchronised edge"

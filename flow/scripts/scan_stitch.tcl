@@ -4,7 +4,8 @@
 # near the scan pins in the south window. A synchroniser's first stage is
 # always followed by its own second stage, so no chain ends on it and it feeds
 # no other flop. Each clock domain forms one run within a chain, which keeps
-# the hops between the core_clk tree and the cfg_clk branch to two.
+# the hops between the core_clk tree and the cfg_clk branch to two, and the
+# run on the core_clk port ends the chain.
 
 proc ::scan_net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -149,6 +150,11 @@ foreach column $columns {
       lappend domains [lindex $segment 2]
     }
   }
+
+  # The core_clk run comes last, so every scan output is driven from the
+  # core_clk tree and no cfg_clk flop reaches a port in either mode
+  set core_run [lsearch -all -inline -exact $domains core_clk/0]
+  set domains [concat [lsearch -all -inline -not -exact $domains core_clk/0] $core_run]
   set chain {}
   foreach domain $domains {
     foreach segment $ordered {

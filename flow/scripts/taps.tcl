@@ -35,6 +35,7 @@ foreach net_name {VDD VSS} {
   set straps($net_name) {}
   set metal5_shapes($net_name) {}
   set top_straps($net_name) {}
+  set landing_vias($net_name) {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -43,6 +44,9 @@ foreach net_name {VDD VSS} {
           set via [$sbox getTechVia]
         } elseif {[$via getBottomLayer] eq $metal5 && [$via getTopLayer] eq $topmetal1} {
           set via_sizes($net_name,[$sbox getDX],[$sbox getDY]) $via
+        }
+        if {[$via getBottomLayer] eq $metal5 && [$via getTopLayer] eq $topmetal1} {
+          lappend landing_vias($net_name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
         if {$metal5 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
       } elseif {[$sbox getTechLayer] eq $topmetal1} {
@@ -116,9 +120,14 @@ foreach {net_name other} {VDD VSS VSS VDD} {
 # since the first VSS strap stands at the edge of the halo. The same
 # clearance to the other net applies.
 set core [$block getCoreArea]
+set cut_space [expr {round(0.42 * $dbu)}]
+set cut_pitch [expr {2 * $cut_space}]
 foreach {net_name other} {VDD VSS VSS VDD} {
   set made 0
   set blocked 0
+  set cuts 0
+  set shared 0
+  set joined 0
   foreach box $macros {
     foreach side {west east} {
       set edge [expr {$side eq "east" ? [$box xMax] : [$box xMin]}]
@@ -168,16 +177,58 @@ foreach {net_name other} {VDD VSS VSS VDD} {
           incr blocked
           continue
         }
+
+        # Rail via stacks and core straps of the net lie across the bridge's
+        # path. One closer than a cut pitch is joined to the bridge by a
+        # patch over their common length, because a narrower gap breaks the
+        # Metal5 spacing and leaves no room for a cut.
+        set patches {}
+        foreach shape $straps($net_name) {
+          lassign $shape - shape_x0 shape_y0 shape_x1 shape_y1
+          set left [expr {max($x0, $shape_x0)}]
+          set right [expr {min($x1, $shape_x1)}]
+          if {$left >= $right} continue
+          if {($shape_y0 >= $y1 && $shape_y0 < $y1 + $cut_pitch)
+              || ($shape_y1 <= $y0 && $shape_y1 > $y0 - $cut_pitch)} {
+            lappend patches [list $left [expr {min($y0, $shape_y0)}] $right [expr {max($y1, $shape_y1)}]]
+          }
+        }
+        set clear 1
+        foreach patch $patches {
+          if {![clear_of $metal5_shapes($other) {*}$patch $clearance]} {
+            set clear 0
+          }
+        }
+        if {!$clear} {
+          incr blocked
+          continue
+        }
+
+        # A cut array of its own only where the net's vias on that strap
+        # leave the TopVia1 spacing; elsewhere the joined stack carries it
         odb::dbSBox_create $swire $metal5 $x0 $y0 $x1 $y1 STRIPE
+        lappend metal5_shapes($net_name) [list $x0 $y0 $x1 $y1]
+        foreach patch $patches {
+          odb::dbSBox_create $swire $metal5 {*}$patch STRIPE
+          lappend metal5_shapes($net_name) $patch
+        }
         foreach target $targets {
           lassign $target - via_x0 via_x1
-          odb::dbSBox_create $swire $via_sizes($key) [expr {($via_x0 + $via_x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+          if {[clear_of $landing_vias($net_name) $via_x0 $y0 $via_x1 $y1 $cut_space]} {
+            odb::dbSBox_create $swire $via_sizes($key) [expr {($via_x0 + $via_x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+            lappend landing_vias($net_name) [list $via_x0 $y0 $via_x1 $y1]
+            incr cuts
+          } else {
+            incr shared
+          }
         }
+        incr joined [llength $patches]
         incr made
       }
     }
   }
-  puts "$net_name: $made Metal5 bridges from macro row ends to TopMetal1, $blocked left out"
+  puts "$net_name: $made Metal5 bridges from macro row ends to TopMetal1, $blocked left out,\
+    $cuts via arrays, $shared TopMetal1 crossings through a neighbouring via, $joined patches"
 }
 
 # SUPPLY TAPS
