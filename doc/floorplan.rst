@@ -145,7 +145,11 @@ once the grid exists. After global placement our own stitcher
   are found by instance name (``SCAN_SYNC_PATTERNS``), and a pattern that
   matches nothing stops the flow.
 - Each clock domain forms one run in its chain, so a chain crosses between
-  the core_clk tree and the cfg_clk branch at most twice.
+  the core_clk tree and the cfg_clk branch at most twice. The core_clk run
+  comes last, so every scan output is driven by a core_clk flop. Before this
+  rule the chain holding the cfg_clk flops ended on whichever of them lay
+  last by location, and the crossing entry for that scan output had to
+  follow the placement.
 - Chain lengths may differ by 1%, and the stitcher stops the flow beyond that.
 
 We use our own stitcher rather than ``execute_dft_plan``, because the chains
@@ -187,10 +191,17 @@ metal) of a Metal5 shape of the other net, such as a rail's via stack in
 the rows of a gap.
 Where a macro row ends in logic (no macro within 80 um), each macro strap
 is continued across the halo over the first two TopMetal1 straps of its
-net, with a via at each, under the same clearance. The pin window of the
-south row and the logic beside the ends of the middle rows then draw their
-current from the macro straps directly, and not over the Metal1 rails of
-the first rows north of the row.
+net, under the same clearance. The pin window of the south row and the
+logic beside the ends of the middle rows then draw their current from the
+macro straps directly, and not over the Metal1 rails of the first rows
+north of the row. Under each of those TopMetal1 straps lie the rail via
+stacks and core straps of the same net, each with its own TopVia1 array.
+A bridge gets a TopVia1 array of its own only where it stays 0.42 um (the
+TopVia1 space) clear of those, and any such shape closer than 0.84 um is
+joined to the bridge by a Metal5 patch, which then carries the bridge's
+current up through that shape's vias. A copied via array on every bridge
+overlapped the rail stacks' cuts and left 0.05 um Metal5 gaps, 231 DRC
+violations in run full-9126cb5 (runs/power_grid.rst).
 The straps over logic sit 3 or 4 rows apart so that none lands on a rail's
 via stack. At half this density the rails north of the south macro row
 carried most of the current that the pin window draws from the macro
