@@ -13,8 +13,9 @@ which later sign-off runs are compared.
 The shift-mode clock tap, shift-mode hold and clock pin slew have records
 of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
 :doc:`clock_leaf_slew`), as do the ECO rounds (:doc:`eco_rounds`), the rail
-current beside the macro gaps (:doc:`power_grid`) and the hand-off views of
-run full-aab7ca4 (:doc:`views_aab7ca4`).
+current beside the macro gaps (:doc:`power_grid`), the rail current in a
+run of scan flops in run full-e321849 (:doc:`rail_current_trial`) and the
+hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`).
 
 .. list-table::
    :header-rows: 1
