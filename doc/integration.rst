@@ -8,9 +8,13 @@ on its east edge. The processor carries four copies, one per downlink port.
 Ports and registers are specified in :doc:`interface`, and the port budgets
 are derived in :doc:`constraints`.
 
-Measured figures in these notes come from run full-aab7ca4 (the RTL frozen
-at 97ad3e6, HB_TAPS = 11) and from its views, recorded in the run record
-"Hand-off views of run full-aab7ca4". The next full run replaces them.
+Measured figures in these notes name their run. Power, taps, drop and
+mean clock arrivals come from run full-5650bbd, the release run of release
+1.0 (the RTL frozen at 97ad3e6, HB_TAPS = 11). The arrival spread, the
+placement of the west interface and the comparison of the Liberty model
+with the block's own timing come from run full-aab7ca4 and its views,
+recorded in the run record "Hand-off views of run full-aab7ca4", and were
+not measured again.
 
 Views
 -----
@@ -97,9 +101,9 @@ south    564.84, 1,694.52             11.12 to 21.12   26.12 to 36.12
          (W/4, 3W/4)
 =======  ===========================  ===============  ===============
 
-The block draws 139.4 mW at the sustained workload at the typical corner,
-115.6 mW at the slow corner and 171.2 mW at the fast corner, which carries
-the largest supply current: 129.7 mA per rail at peak (run full-9126cb5,
+The block draws 138.9 mW at the sustained workload at the typical corner,
+115.2 mW at the slow corner and 170.6 mW at the fast corner, which carries
+the largest supply current: 129.2 mA per rail at peak (run full-5650bbd,
 own grid check, each corner with its own cell and SRAM Liberty; the SRAM
 models have no leakage, so their share is an estimate). The taps do not
 share it evenly. At the fast corner the VDD taps carry, at peak and at 1.25
@@ -108,10 +112,10 @@ times peak:
 =======  ======================  ========  ===========
 edge     tap, x (um)             peak mA   1.25 x mA
 =======  ======================  ========  ===========
-north    271.56 to 481.56        23.2      29.0
-north    1,024.68 to 1,234.68    31.6      39.5
-north    1,777.80 to 1,987.80    18.3      22.9
-south    459.84 to 669.84        25.4      31.7
+north    271.56 to 481.56        23.1      28.8
+north    1,024.68 to 1,234.68    31.5      39.4
+north    1,777.80 to 1,987.80    18.3      22.8
+south    459.84 to 669.84        25.2      31.5
 south    1,589.52 to 1,799.52    31.2      39.0
 =======  ======================  ========  ===========
 
@@ -130,8 +134,8 @@ The processor grid must bring TopMetal2 onto all ten taps:
   by the abstract's obstructions.
 
 The block's static drop is measured from its taps as ideal sources: at
-1.25 times peak, 5.46 mV on VDD and 5.24 mV on VSS at the fast corner and
-4.49 and 4.32 mV at the slow corner (run full-9126cb5, own grid check). The drops of the processor grid up to
+1.25 times peak, 5.42 mV on VDD and 5.24 mV on VSS at the fast corner and
+4.46 and 4.31 mV at the slow corner (run full-5650bbd, own grid check). The drops of the processor grid up to
 the taps add to these, so the 24 mV limit at 1.25 times peak is shared
 between the levels. The level above must hold its own drop to each tap under
 the remainder, about 18 mV, less whatever margin it keeps.
@@ -183,9 +187,9 @@ cfg_clk    typ     69         0.745   0.766   0.784
 cfg_clk    fast    69         0.492   0.507   0.519
 =========  ======  =========  ======  ======  ======
 
-In run full-9126cb5, which the views of release 1.0 come from, sign-off
-gave mean arrivals of 3.829, 2.409 and 1.628 ns for core_clk and 1.179,
-0.751 and 0.501 ns for cfg_clk (slow, typical, fast); the table above is
+In run full-5650bbd, which the views of release 1.0 come from, sign-off
+gave mean arrivals of 3.826, 2.410 and 1.631 ns for core_clk and 1.175,
+0.748 and 0.498 ns for cfg_clk (slow, typical, fast); the table above is
 from run full-aab7ca4.
 
 The SRAM clock pins are fed from an early branch of their own, 0.57 ns from
@@ -358,32 +362,29 @@ protects the top's wire up to the gates that it drives at the top.
 What was not checked at block level
 -----------------------------------
 
-Run full-aab7ca4 was not signed off. What the level above must know:
+Run full-5650bbd passed sign-off in both modes at all three corners. What
+the level above must know:
 
-- Shift mode misses hold inside the block (-1.810 ns slow, -0.822 ns fast,
-  38 endpoints, and -1.420 ns on reg_rdata at the outputs), since the
-  cfg_clk domain clocks early in shift. Its clock port skew in shift is
-  2.06 ns against 1.2 ns. A scan load of this database is not safe until
-  these are closed.
-- After the ECO, 15 pins are over the slew limit and 5 over the capacitance
-  limit at the slow corner, and one net is at an antenna ratio of 200.15
-  against 200.
-- Two Metal1 rail segments north of u_sch3a are over 70% of the LEF DC
-  current limit at 1.25 times peak.
-- Power and static drop were analysed at the typical corner only, with the
-  kit's typical SRAM view.
+- One VDD Metal1 rail segment north of u_sch3a is over 70% of the LEF DC
+  current limit at 1.25 times peak in our grid check (149.0% of that bar
+  at the fast corner), in a run of scan flops whose supply pins the IR
+  solver joins with links. Every strap, via and tap is under the bar.
+- Sign-off's DRC does not check metal density.
+- Power and drop at the slow and fast corners use the kit's SRAM Liberty
+  at those corners, which has no leakage, so the SRAM share is an
+  estimate.
 - The Liberty model covers func mode only. The abstract was not routed into
   a level above, so pin access and the landing of supply on the taps were not
   tried in a router. The kit's antenna deck was not run on the block's GDS.
 - LVS treats the SRAM macros as black boxes. MBIST passes in simulation of
   the final netlist only.
 - Crosstalk was not analysed.
-- The west interface is placed about 600 to 790 um from its pins, in the
-  south band, where the plan puts it within about 100 um. The west budget is
-  still met, with +0.665 ns of setup slack on sw_valid and +1.213 ns on
-  sw_credit_valid at the slow corner.
+- The west interface is placed about 600 to 790 um from its pins (run
+  full-aab7ca4), in the south band, where the plan puts it within about
+  100 um. The west budget is still met, with +0.454 ns of setup slack on
+  sw_valid at the slow corner (run full-5650bbd).
 
-Each open item stands in ``signoff/pending`` with its figure.
+The open item stands in ``signoff/pending`` with its figure.
 
 Hierarchy
 ---------

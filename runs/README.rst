@@ -7,13 +7,14 @@ parasitics that stage has. Cells are placed standard cells with scan flops,
 ties and repair buffers, without fill; area is standard-cell area.
 Function-only runs (bench, gate-level, coverage, mutants) have records of
 their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
-figures of run full-9126cb5, written by ``make signoff RECORD=1``, against
+figures of run full-5650bbd, written by ``make signoff RECORD=1``, against
 which later sign-off runs are compared.
 
 The shift-mode clock tap, shift-mode hold and clock pin slew have records
 of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
 :doc:`clock_leaf_slew`), as do the ECO rounds (:doc:`eco_rounds`), the rail
-current beside the macro gaps (:doc:`power_grid`), the rail current in a
+current beside the macro gaps (:doc:`power_grid`), the DRC of the grid's
+row-end bridges (:doc:`grid_drc`), the rail current in a
 run of scan flops in run full-e321849 (:doc:`rail_current_trial`) and the
 hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`).
 
@@ -163,3 +164,25 @@ hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`).
      - 0.990
      - 49,524
      - :doc:`full_9126cb5`
+   * - full-e321849
+     - e321849, one make from an empty build
+     - whole pass: 6_final, sign-off; same layout as full-5650bbd
+     - +0.454
+     - 0
+     - func +0.069 / +0.039; shift +0.069 / +0.039
+     - 0
+     - 0
+     - 0.987
+     - 49,355
+     - :doc:`full_5650bbd`, :doc:`rail_current_trial`
+   * - full-5650bbd
+     - 5650bbd (RTL 97ad3e6), one make from an empty build
+     - whole pass: 6_final, sign-off (SIGNOFF PASS; own grid check fails)
+     - +0.454
+     - 0
+     - func +0.069 / +0.039; shift +0.069 / +0.039
+     - 0
+     - 0
+     - 0.987
+     - 49,355
+     - :doc:`full_5650bbd`

@@ -76,14 +76,19 @@ merged again by the flow's ``do-gds`` step. Sign-off's drc check alone
 The one failure is the pending row itself, which then left the pending list
 (5650bbd). The signal wires were not rerouted in this trial, so a patch was
 checked against the routing of run full-9126cb5 only. LVS, the power grid
-and the IR drop were not run on the trial database; the closing run
-(full-5650bbd) checks all three on its own routing.
+and the IR drop were not run on the trial database.
 
-======================  ==============  ====================
-figure                  full-9126cb5    trial, e321849 grid
-======================  ==============  ====================
-M5.b                    11              0
-TV1.a                   121             0
-TV1.b                   99              0
-other rules             0               0
-======================  ==============  ====================
+Run full-5650bbd, a whole make with this grid, routed around the new
+patches and passed sign-off's drc (3 of 3 items, 2385 s) and LVS (11 of
+11). Its grid check found no via or Metal5 over the bar (TopVia1 18.3%,
+Metal5 68.1% at fast), but one Metal1 rail elsewhere over it
+(:doc:`rail_current_trial`).
+
+======================  ==============  ====================  ==============
+figure                  full-9126cb5    trial, e321849 grid   full-5650bbd
+======================  ==============  ====================  ==============
+M5.b                    11              0                     0
+TV1.a                   121             0                     0
+TV1.b                   99              0                     0
+other rules             0               0                     0
+======================  ==============  ====================  ==============

@@ -224,10 +224,10 @@ so the macro power (31.1 mW typical) and the slow corner's power are
 estimates, and metal resistance is not raised for 125 C.
 
 ``runs/ir_drop.png`` shows the drop of every instance pin of run
-full-9126cb5 at the typical corner (it showed run full-aab7ca4 before that
-run) (sign-off's ``ir/VDD.voltage.csv`` and
+full-5650bbd at the typical corner (it showed runs full-aab7ca4 and
+full-9126cb5 before) (sign-off's ``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv``), VDD left and VSS right, in 7.56 um bins (two rows)
-from blue at 0 to red at 4.62 mV. It was drawn by
+from blue at 0 to the run's worst pin (red). It was drawn by
 ``scripts/ir_drop_png.py build/signoff/baldachin_sfb/ir runs/ir_drop.png
 --bin-um 7.56``. The drop is largest at the east edge, farthest from the
 taps, and in the south pin window between the two south taps.

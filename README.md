@@ -11,7 +11,7 @@ SystemVerilog RTL to GDS with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final database of run full-9126cb5 (runs/full_9126cb5.rst).
+The picture is the final database of run full-5650bbd (runs/full_5650bbd.rst).
 
 The RTL is frozen at commit 97ad3e6 (HB_TAPS = 11), and the outline was
 derived from it for 52% utilisation: core 2,228.64 x 1,485.54 um, die
@@ -19,70 +19,77 @@ derived from it for 52% utilisation: core 2,228.64 x 1,485.54 um, die
 doc/floorplan.rst gives the derivation. A later RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.
 
-The design is **not signed off**. Run full-9126cb5 (`make signoff` at
-9126cb5) gave SIGNOFF FAIL with two failing checks. DRC found 231
-violations on TopVia1 and Metal5 where the power grid's row-end bridges are
-drawn, which stands in signoff/pending. The crossing entry for the scan
-outputs named a register that ends no chain in this placement. That entry
-is corrected at 5e7e6f1, and the crossings check passes 8 of 8 on the same
-netlist. Everything else passed, in both modes at all three corners, and so
-did every one of our own checks, the power grid's included. The run was
-not one uninterrupted make: its first ECO round stopped on a tool error,
-which was fixed, and the make went on from the ECO in the same build
-(runs/full_9126cb5.rst).
+Run full-5650bbd (`make signoff RECORD=1` at 5650bbd, one uninterrupted
+make from an empty build on a fresh clone) gave **SIGNOFF PASS**: every
+sign-off check passed in both modes at the slow, typical and fast corners,
+DRC and LVS included. Four of our five own checks passed in the same run.
+The grid check failed on one Metal1 rail segment north of u_sch3a, at
+149.0% of its current-density bar at the fast corner. The segment lies in
+a run of scan flops whose supply pins the IR solver joins with links
+(runs/rail_current_trial.rst). That miss stands in signoff/pending, so the
+design is **not signed off** by the project's own definition, which asks
+for SIGNOFF PASS and every own check in one run.
 
 ## Targets
 
 Figures name the run that gave them; runs/README.rst has the run table and
-a record of each run. Run full-9126cb5 is `make signoff RECORD=1` at
-9126cb5 on the frozen RTL, with sign-off's function checks (bench,
+a record of each run. Run full-5650bbd is `make signoff RECORD=1` at
+5650bbd on the frozen RTL, with sign-off's function checks (bench,
 gate-level, coverage, mutants) in the same run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | full-9126cb5 |
-| setup, func, slow / typ / fast | >= 0 ns | +0.383 / +1.186 / +1.629 ns | full-9126cb5 |
-| setup, shift, slow | >= 0 ns | +17.833 ns | full-9126cb5 |
-| hold, func, slow / typ / fast | >= 0 ns | +0.055 / +0.043 / +0.041 ns | full-9126cb5 |
-| hold, shift, slow / typ / fast | >= 0 ns | +0.055 / +0.043 / +0.041 ns, output hold and removal met | full-9126cb5 |
-| clock port skew (worst mode) | 3% of the period or 0.5 ns | 0.778 ns (shift, limit 1.2 ns) | full-9126cb5 |
-| clock pin slew, typical | 150 ps | 114.6 ps | full-9126cb5 |
-| electrical (slew, load, fanout), antenna | within limits | met | full-9126cb5 |
-| static IR drop at 1.25 x peak, per rail | 24 mV | 5.46 mV (fast, the largest current), 4.49 mV (slow), 4.87 mV (typical) | full-9126cb5 (own check) |
-| strap, rail and via current at 1.25 x peak | < 70% of LEF DC limit | Metal1 rails at 93.1% of that bar (fast) and 76.5% (slow); Metal5 71.2%; vias under 19% | full-9126cb5 (own check) |
-| utilisation at the frozen outline | 52% | 52.46% of the routed core | full-9126cb5 (own check) |
-| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist | full-9126cb5 |
-| DRC, LVS | clean | **231 DRC violations** (grid bridges; pending); LVS 11 of 11 | full-9126cb5 |
-| SRAM clock earliness, slow / fast | 0.75 / 0.35 ns | 1.561 / 0.676 ns | full-9126cb5 (own check) |
-| scan flush, four-state reset | pass | 8 chains, 8,641 flops; no control output X after reset | full-9126cb5 (own checks) |
-| peak power (workload, typical) | plan: 70 mW | 139.4 mW, 43.9 mW of it clock (fast corner 171.2 mW) | full-9126cb5 |
-| placed cells (plan) | about 32,000 | 49,524 routed (43,952 synthesized) at HB_TAPS = 11 | full-9126cb5 |
-| global route overflow (DR-6) | 0 | 0 | full-9126cb5 |
-| bench | all pass | 15 of 15 bench items on RTL, 22 of 22 gate-level | full-9126cb5 |
-| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | full-9126cb5 |
-| mutants | 85% of 30, 70% of 20 | 90%, control 80% | full-9126cb5 |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | full-5650bbd |
+| setup, func, slow / typ / fast | >= 0 ns | +0.454 / +1.224 / +1.656 ns | full-5650bbd |
+| setup, shift, slow | >= 0 ns | +18.421 ns | full-5650bbd |
+| hold, func, slow / typ / fast | >= 0 ns | +0.069 / +0.045 / +0.039 ns | full-5650bbd |
+| hold, shift, slow / typ / fast | >= 0 ns | +0.069 / +0.045 / +0.039 ns, output hold and removal met | full-5650bbd |
+| clock port skew (worst mode) | 3% of the period or 0.5 ns | 0.858 ns (shift, limit 1.2 ns) | full-5650bbd |
+| clock pin slew, typical | 150 ps | 110.5 ps | full-5650bbd |
+| electrical (slew, load, fanout), antenna | within limits | met | full-5650bbd |
+| static IR drop at 1.25 x peak, per rail | 24 mV | 5.42 mV (fast, the largest current), 4.46 mV (slow), 4.84 mV (typical) | full-5650bbd (own check) |
+| strap, rail and via current at 1.25 x peak | < 70% of LEF DC limit | **one Metal1 rail segment at 149.0% of that bar (fast) and 122.6% (slow)** (pending); Metal5 68.1%; vias under 19% | full-5650bbd (own check) |
+| utilisation at the frozen outline | 52% | 52.4% of the routed core | full-5650bbd (own check) |
+| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist | full-5650bbd |
+| DRC, LVS | clean | 0 DRC violations; LVS 11 of 11 | full-5650bbd |
+| SRAM clock earliness, slow / fast | 0.75 / 0.35 ns | 1.567 / 0.679 ns | full-5650bbd (own check) |
+| scan flush, four-state reset | pass | 8 chains, 8,641 flops; no control output X after reset | full-5650bbd (own checks) |
+| peak power (workload, typical) | plan: 70 mW | 138.9 mW, 43.6 mW of it clock (fast corner 170.6 mW) | full-5650bbd |
+| placed cells (plan) | about 32,000 | 49,355 routed (43,952 synthesized) at HB_TAPS = 11 | full-5650bbd |
+| global route overflow | 0 | 0 | full-5650bbd |
+| bench | all pass | 15 of 15 bench items on RTL, 22 of 22 gate-level | full-5650bbd |
+| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | full-5650bbd |
+| mutants | 85% of 30, 70% of 20 | 90%, control 80% | full-5650bbd |
+
+Sign-off's DRC does not check metal density, and the slow and fast power
+and grid figures rest on the kit's SRAM Liberty, which has no leakage, so
+their SRAM share is an estimate.
 
 ## Release 1.0
 
 Release 1.0 is the commit that brings this section, with the layout, views
-and reports of run full-9126cb5. Its flow, RTL and scripts are those of
-9126cb5; since then only the crossing entry (5e7e6f1), the pending list,
-runs/ and documents have changed. It is **not signed off**: the sign-off verdict of that run is SIGNOFF FAIL,
-with DRC open and the crossing entry corrected after the run. Closed since
-run full-aab7ca4: shift-mode clocking, skew and hold, removal, clock pin
-slew, slew and load after the ECO, antennas, and the rail current of the
-grid. Open, each in signoff/pending with its reason:
+and reports of run full-5650bbd. Its flow, RTL and scripts are those of
+5650bbd; since then only the pending list, runs/ and documents have
+changed. The sign-off verdict of that run is SIGNOFF PASS. It is **not
+signed off** as a whole, because our own grid check failed in the same
+run. Closed since run full-9126cb5: DRC at the grid's row-end bridges
+(runs/grid_drc.rst), the crossing entry that followed the placement (scan
+chains now end on core_clk flops), and one uninterrupted make. Open, in
+signoff/pending with its reason:
 
-- DRC: 231 TopVia1 and Metal5 violations at the macro row ends, from the
-  grid's row-end bridges.
+- power_grid: one VDD Metal1 rail segment north of u_sch3a at 0.8582
+  mA/um (slow) and 1.0429 mA/um (fast) against 0.700 at 1.25 times peak.
+  It lies in a run of 16 overlapping scan flops. Two grid trials did not
+  clear it, and with the flops' pins out of the IR solver's model it is
+  at 95.4% of the bar, so the next attempt is a placement one.
 
 Known weaknesses, not sign-off misses: the switch-link capture flops sit far
-from the west pins, so the west inputs hold the worst func setup paths
-(+0.383 ns); the clock tree builder left a clock net with a fanout of 16 in
-one trial placement, and nothing in the flow repairs clock-net fanout; the
-crossing entry for the scan outputs must name whichever cfg_clk register
-the stitching puts at a chain's end; and the release run was not one
-uninterrupted make.
+from the west pins, so the west inputs hold three of the five worst func
+setup paths (+0.454 ns); the clock tree builder left a clock net with a
+fanout of 16 in one trial placement, and nothing in the flow repairs
+clock-net fanout; the worst Metal1 rail away from the flop run is at 95.4%
+of its bar at fast, so the rail margin is thin; and the ECO spends a round
+on SRAM inputs that are inside the slew limit but within its margin.
 
 ## Tools
 
