@@ -15,8 +15,9 @@ of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
 :doc:`clock_leaf_slew`), as do the ECO rounds (:doc:`eco_rounds`), the rail
 current beside the macro gaps (:doc:`power_grid`), the DRC of the grid's
 row-end bridges (:doc:`grid_drc`), the rail current in a
-run of scan flops in run full-e321849 (:doc:`rail_current_trial`) and the
-hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`).
+run of scan flops in run full-e321849 (:doc:`rail_current_trial`), the
+hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`) and the Liberty
+model of run full-5650bbd against the block (:doc:`views_5650bbd`).
 
 .. list-table::
    :header-rows: 1
