@@ -8,13 +8,13 @@ on its east edge. The processor carries four copies, one per downlink port.
 Ports and registers are specified in :doc:`interface`, and the port budgets
 are derived in :doc:`constraints`.
 
-Measured figures in these notes name their run. Power, taps, drop and
-mean clock arrivals come from run full-5650bbd, the release run of release
-1.0 (the RTL frozen at 97ad3e6, HB_TAPS = 11). The arrival spread, the
-placement of the west interface and the comparison of the Liberty model
-with the block's own timing come from run full-aab7ca4 and its views,
-recorded in the run record "Hand-off views of run full-aab7ca4", and were
-not measured again.
+Measured figures in these notes name their run. Power, taps, drop, mean
+clock arrivals and the comparison of the Liberty model with the block's own
+timing (run record "Hand-off views of run full-5650bbd") come from run
+full-5650bbd, the release run of release 1.0 (the RTL frozen at 97ad3e6,
+HB_TAPS = 11). The arrival spread and the placement of the west interface
+come from run full-aab7ca4 and its views (run record "Hand-off views of run
+full-aab7ca4") and were not measured again.
 
 Views
 -----
@@ -48,8 +48,13 @@ SDC             one file per mode, ``func`` and ``shift``, as sign-off reads
   and must be held at 0 by case analysis. Shift mode is timed from the
   netlist, the SPEF and ``baldachin_sfb_shift.sdc``.
 - Instance names in the netlist hold a slash (``u_lq0.u_sram/u_ram``), so
-  the SPEF uses ``|`` as its divider. A reader must set its path divider to
-  ``|`` while it reads the SPEF.
+  the SPEF declares ``|`` as its divider. A tool that reads the SPEF onto
+  the routed database must set its path divider to ``|`` while it reads it.
+  One that reads it onto the netlist view (``baldachin_sfb.v``) must leave
+  the divider at ``/``, because with ``|`` OpenSTA loses every net and
+  instance whose name holds a slash (5,771 nets in run full-5650bbd) with
+  warnings only. The netlist view has no antenna diodes, so their 159 SPEF
+  entries find no instance.
 - The SDC files source nothing. Their port delays count from a register's
   clock pin (``-reference_pin``), which is how the budgets below are defined.
   The comments that give each exception's reason are in :doc:`constraints`.
