@@ -69,8 +69,11 @@ their SRAM share is an estimate.
 
 Release 1.0 is the commit that brings this section, with the layout, views
 and reports of run full-5650bbd. Its flow, RTL and scripts are those of
-5650bbd; since then only the pending list, runs/ and documents have
-changed. The sign-off verdict of that run is SIGNOFF PASS. It is **not
+5650bbd; since then only the pending list, runs/, documents and a trial
+script that the flow does not run (scripts/grid_swap_trial.tcl) have
+changed. The Liberty views of that run agree with the block's own timing
+within 1 ps for one port of each interface at every corner
+(runs/views_5650bbd.rst). The sign-off verdict of that run is SIGNOFF PASS. It is **not
 signed off** as a whole, because our own grid check failed in the same
 run. Closed since run full-9126cb5: DRC at the grid's row-end bridges
 (runs/grid_drc.rst), the crossing entry that followed the placement (scan
