@@ -141,21 +141,26 @@ def read_shapes(path):
     return wires, vias, macros
 
 
-def dump_shapes(database, target):
-    if not database.is_file():
-        raise GridError(f"database {database} is missing")
+def run_openroad(text, target, what, **variables):
+    """One short OpenROAD session that must write target."""
     script = target.with_suffix(".tcl")
-    script.write_text(SHAPES_TCL)
-    environment = dict(os.environ, GRID_DB=str(database), GRID_SHAPES=str(target))
+    script.write_text(text)
     log = target.with_suffix(".log")
     with open(log, "w") as stream:
         try:
             result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
-                                    stdout=stream, stderr=subprocess.STDOUT, env=environment, timeout=900)
+                                    stdout=stream, stderr=subprocess.STDOUT, env=dict(os.environ, **variables),
+                                    timeout=900)
         except subprocess.TimeoutExpired:
-            raise GridError(f"openroad timed out writing the supply shapes; see {log}") from None
+            raise GridError(f"openroad timed out writing {what}; see {log}") from None
     if result.returncode != 0 or not target.is_file():
-        raise GridError(f"openroad could not write the supply shapes; see {log}")
+        raise GridError(f"openroad could not write {what}; see {log}")
+
+
+def dump_shapes(database, target):
+    if not database.is_file():
+        raise GridError(f"database {database} is missing")
+    run_openroad(SHAPES_TCL, target, "the supply shapes", GRID_DB=str(database), GRID_SHAPES=str(target))
 
 
 class BoxIndex:
@@ -364,12 +369,79 @@ def analyse_net(job):
     return result
 
 
+
+# CELL SUPPLY PINS
+# The solver gives every rectangle of a cell's supply pin a node of its own
+# and joins them all at the instance through 1 mOhm links, so a flop's pin
+# shorts 15 um of its rail. In the layout those rectangles meet only through
+# the rail. Our corners therefore read the cells with each supply pin cut to
+# the bar that lies on its rail, so that a cell draws its current at one
+# point and the rail between cells keeps its own resistance.
+def derive_cell_lef(source, target):
+    """Copy of a cell LEF whose supply pins keep only their full-width Metal1 bar."""
+    out = []
+    macro = width = pin = None
+    supply = False
+    port = None
+    cells = pins = 0
+    for line_number, raw in enumerate(Path(source).read_text().splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        where = f"{source}:{line_number}"
+        if match := re.match(r"MACRO\s+(\S+)$", line):
+            macro, width, pin = match[1], None, None
+        elif macro and (match := re.match(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;$", line)):
+            width = number(match[1], where)
+        elif macro and (match := re.match(r"PIN\s+(\S+)$", line)):
+            pin, supply, port = match[1], False, None
+        elif pin and re.match(rf"END\s+{re.escape(pin)}$", line):
+            if supply:
+                pins += 1
+            pin = None
+        elif macro and re.match(rf"END\s+{re.escape(macro)}$", line):
+            cells += 1
+            macro = None
+        elif pin and re.match(r"USE\s+(POWER|GROUND)\s*;$", line):
+            supply = True
+        if pin and supply and line == "PORT":
+            port = {"layer": None, "bars": [], "indent": raw[:len(raw) - len(raw.lstrip())]}
+            continue
+        if port is not None:
+            if line == "END":
+                if width is None:
+                    raise GridError(f"{where}: cell {macro} has no SIZE ahead of its pins")
+                bars = [rect for layer, rect in port["bars"]
+                        if layer == "Metal1" and rect[0] < 1e-6 and rect[2] > width - 1e-6]
+                if len(bars) != 1:
+                    raise GridError(f"{where}: supply pin {pin} of {macro} has {len(bars)} Metal1 bars across "
+                                    f"the whole cell width {width:g} um, expected one")
+                indent = port["indent"]
+                out += [f"{indent}PORT", f"{indent}  LAYER Metal1 ;",
+                        f"{indent}    RECT {' '.join(format(value, 'g') for value in bars[0])} ;", f"{indent}END"]
+                port = None
+            elif match := re.match(r"LAYER\s+(\S+)\s*;$", line):
+                port["layer"] = match[1]
+            elif match := re.match(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$", line):
+                if port["layer"] is None:
+                    raise GridError(f"{where}: RECT ahead of any LAYER in supply pin {pin} of {macro}")
+                port["bars"].append((port["layer"], tuple(number(match[index], where) for index in range(1, 5))))
+            elif line:
+                raise GridError(f"{where}: unparsed line in supply pin {pin} of {macro}: {raw.strip()}")
+            continue
+        out.append(raw)
+    if macro or pin or port is not None:
+        raise GridError(f"{source} ends inside a cell, pin or port")
+    if not pins:
+        raise GridError(f"{source} holds no cell with a supply pin")
+    Path(target).write_text("\n".join(out) + "\n")
+    return cells, pins
+
 # CORNERS OF OUR OWN
 # Sign-off's ir outputs give the typical corner. The slow corner of the
 # targets and the fast corner, where the supply current is largest, are
 # analysed here the same way: instance power from the corner's Liberty with
 # the workload's activity, the corner's parasitics, the kit's resistances,
-# and the taps as sources.
+# and the taps as sources. They read the layout from a DEF of the database
+# with the cells of the cut supply pins above.
 CORNERS = {
     "slow": {"cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "rc": "slow_1p08V_125C", "volts": 1.08},
     "fast": {"cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "rc": "fast_1p32V_m40C", "volts": 1.32},
@@ -377,7 +449,13 @@ CORNERS = {
 TYPICAL_VOLTS = 1.2
 
 
-def corner_jobs(run, work, layers, corner_names):
+DEF_TCL = r"""
+read_db $::env(GRID_DB)
+write_def $::env(GRID_DEF)
+"""
+
+
+def corner_jobs(run, work, layers, corner_names, lefs):
     """Start one OpenROAD session per corner; return them with their folders."""
     sram_dir = Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     cell_dir = Path(os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib"))
@@ -391,6 +469,18 @@ def corner_jobs(run, work, layers, corner_names):
     if not macros:
         raise GridError(f"{run / 'power'} holds no macro Liberty, so the macros are not known")
     ohms = [str(item) for name, layer in layers.items() if layer["ohms"] is not None for item in (name, layer["ohms"])]
+
+    # The layout as DEF, read back with the cut cell pins
+    work.mkdir(parents=True, exist_ok=True)
+    layout = work / "layout.def"
+    layout.unlink(missing_ok=True)
+    macro_lefs = [Path(os.path.expandvars(f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{macro}.lef"))
+                  for macro in macros]
+    for path in lefs + macro_lefs:
+        if not path.is_file():
+            raise GridError(f"LEF {path} is missing")
+    run_openroad(DEF_TCL, layout, "the layout DEF", GRID_DB=str(inputs["database"]), GRID_DEF=str(layout))
+
     started = []
     for corner in corner_names:
         setting = CORNERS[corner]
@@ -413,7 +503,8 @@ def corner_jobs(run, work, layers, corner_names):
             if not path.is_file():
                 raise GridError(f"{path} is missing")
         environment = dict(os.environ, CORNER_LIBS=" ".join(str(path) for path in libraries),
-                           CORNER_DB=str(inputs["database"]), CORNER_SPEF=str(spef),
+                           CORNER_LEFS=" ".join(str(path) for path in lefs + macro_lefs),
+                           CORNER_DEF=str(layout), CORNER_SPEF=str(spef),
                            CORNER_PORTS_SDC=str(inputs["port loads"]), CORNER_ACTIVITY=str(inputs["activity"]),
                            CORNER_OHMS=" ".join(ohms), CORNER_VOLTS=str(setting["volts"]), CORNER_OUT=str(folder))
         log = open(folder / "corner.log", "w")
@@ -457,7 +548,10 @@ def write_reports(work, corners, results, arguments, run_name):
     em = [f"Current density at peak load, signoff run folder {run_name}",
           f"Each layer's worst segment (mA/um) or via (mA per cut) against {100 * arguments.share:g}% of its LEF "
           f"DCCURRENTDENSITY, at 1.0 and {arguments.scale:g} times peak power. Percentages are of that "
-          f"{100 * arguments.share:g}% bar at {arguments.scale:g} x."]
+          f"{100 * arguments.share:g}% bar at {arguments.scale:g} x.",
+          "Our slow and fast corners read each cell's supply pin as its bar on the rail. Sign-off's typ corner "
+          "links every rectangle of a cell's supply pin in its solver, which shorts the rail under each cell, so "
+          "its Metal1 figures are reported only."]
     for corner in corners:
         for net in SUPPLY_NETS:
             result = results[(corner["name"], net)]
@@ -531,6 +625,8 @@ def main():
     parser.add_argument("run", nargs="?", default="build/signoff/baldachin_sfb",
                         help="folder of a signoff run that included the checks power and ir")
     parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--cell-lef", default=os.path.expandvars(
+        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"), help="standard cell LEF of the layout")
     parser.add_argument("--odb", help="layout whose supply shapes are read (default: RUN/layout/final.odb)")
     parser.add_argument("--shapes", help="supply shapes already written by this script, instead of a layout")
     parser.add_argument("--corner-results", help="folder with one finished analysis per corner, instead of running them")
@@ -565,13 +661,16 @@ def main():
         if "power_mw" not in figures:
             raise GridError(f"{report} gives no power_mw, so the workload's power is not known")
         layers, order = read_tech_lef(arguments.lef)
+        cell_lef = work / "cells_rail_pins.lef"
+        cells, pins = derive_cell_lef(arguments.cell_lef, cell_lef)
+        print(f"{cells} cells of {arguments.cell_lef}: {pins} supply pins cut to their rail bar in {cell_lef}")
 
         # Corner analyses run beside the shape dump
         if arguments.corner_results:
             corner_root = Path(arguments.corner_results)
         else:
             corner_root = work / "corners"
-            started = corner_jobs(run, corner_root, layers, list(CORNERS))
+            started = corner_jobs(run, corner_root, layers, list(CORNERS), [Path(arguments.lef), cell_lef])
         if arguments.shapes:
             shapes = Path(arguments.shapes)
         else:
@@ -629,7 +728,7 @@ def main():
     if findings:
         print(f"POWER GRID FAIL: {len(findings)} over the limits")
         return 1
-    print(f"POWER GRID PASS: straps and vias under {100 * arguments.share:g}% of the LEF limits and drop under "
+    print(f"POWER GRID PASS: straps, rails and vias under {100 * arguments.share:g}% of the LEF limits and drop under "
           f"{arguments.drop_mv:g} mV per rail, at {arguments.scale:g} times the workload's power, at the "
           f"{' and '.join(corner['name'] for corner in judged)} corners")
     return 0

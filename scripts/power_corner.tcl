@@ -3,7 +3,10 @@
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CORNER_DB)
+foreach lef $::env(CORNER_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CORNER_DEF)
 set divider [lindex [exec grep -m1 DIVIDER $::env(CORNER_SPEF)] 1]
 sta::set_path_divider $divider
 read_spef $::env(CORNER_SPEF)
