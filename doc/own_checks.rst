@@ -78,14 +78,15 @@ corner only, so the script analyses two more corners itself:
 =======  =======  ========================  =========================  ===================
 corner   supply   standard cells            SRAM macros                parasitics
 =======  =======  ========================  =========================  ===================
-typ      1.20 V   sign-off's ``ir`` outputs, read as they are
+typ      1.20 V   sign-off's ``ir`` run       sign-off's ``ir`` run        sign-off's ``ir`` run
 slow     1.08 V   ``slow_1p08V_125C``       ``slow_1p08V_125C``        ``slow_1p08V_125C``
 fast     1.32 V   ``fast_1p32V_m40C``       ``fast_1p32V_m55C``        ``fast_1p32V_m40C``
 =======  =======  ========================  =========================  ===================
 
 For slow and fast, ``scripts/power_corner.tcl`` runs in one OpenROAD session
 per corner, both beside the dump of the supply shapes. It reads the
-corner's Liberty, the run's ``layout/final.odb``, the corner's SPEF, the
+corner's Liberty, the run's ``layout/final.odb`` (as a DEF, with the cell
+LEF described below), the corner's SPEF, the
 port loads of ``power/ports.sdc`` and the workload's pin activity of
 ``activity/activity.tcl``, the same inputs sign-off's power check uses. The
 macros' read-data arcs are made combinational in scratch copies of their
@@ -95,6 +96,28 @@ only sources. At the typical corner this gave 140.52 mW and 4.60 mV on VDD
 against sign-off's 141.22 mW and 4.62 mV (run full-aab7ca4), so the two
 analyses agree within 0.5%. Metal resistance is taken at its LEF value at
 every corner. It rises at 125 C, and the slow corner's drop leaves that out.
+
+The solver gives every rectangle of a cell's supply pin a node of its own
+and joins them all at the instance through links of 1 mOhm (OpenROAD's
+PSM, ``IRNetwork::generatePolygonsFromITerms`` and ``TermConnection``). A
+cell's supply pin is a bar on the rail with stubs into the cell, and in
+the layout the stubs meet only through that bar, which is the rail. The
+links therefore short the rail under each cell, from its first stub to its
+last: about 15 um under an sg13g2_sdfrbpq_1. In a row of such flops only
+the pieces of rail between two cells' stubs keep their resistance, and the
+solver puts the row's whole east-west current through them
+(runs/rail_current_trial.rst). Our two corners therefore read the cells
+from a run-time copy of the platform's cell LEF in which every supply pin
+keeps only the Metal1 rectangle that spans the whole cell width, so that a
+cell draws its current at the centre of its bar and the rail keeps its own
+resistance. The copy is written to the work folder on every run, and a
+supply pin with no such bar, or with a line in its port that the script
+does not read, stops the check. The macros' supply pins keep all their
+shapes, since a macro's pins do meet inside it. Sign-off's typical corner
+is read as it is, with the links, so its Metal1 figures and its drop are
+reported only. On the layout of run full-5650bbd the model raised the
+worst drop at fast from 5.42 to 6.03 mV and lowered the worst rail from
+149.0% to 49.2% of the bar (runs/rail_pin_model.rst).
 
 The corner with the largest supply current (power over supply voltage) is
 found from the three. The targets are judged at the slow corner and at that
@@ -121,9 +144,10 @@ multiplied by 1.25.
   whole. The solver holds every node of a tap at the supply, so TopMetal2
   itself carries no current in its model.
 
-Metal1 segments that leave a rail run in the cells' own supply pins, which
-the solver merges with the rails, and Metal4 segments inside a macro run in
-its pins. Both are counted and left out. A segment that lies on no supply
+At the typical corner, Metal1 segments that leave a rail run in the cells'
+own supply pins, which the solver merges with the rails, and at every
+corner Metal4 segments inside a macro run in its pins. Both are counted and
+left out. A segment that lies on no supply
 shape anywhere else stops the check, and so does a corner session that did
 not finish.
 
@@ -180,6 +204,9 @@ check_power_grid/tap_current     the same grid with 0.8 mA through each    taps 
                                  slow-corner tap for 1.0 mA drawn          1.00 mA drawn
 check_power_grid/                the slow corner's log cut off after its   slow corner analysis did not
 unfinished_corner                VDD report                                finish
+check_power_grid/                a cell LEF whose VDD pin bar stops short   supply pin VDD of
+cell_pin_without_bar             of the cell's width                       cell_without_bar has 0 Metal1
+                                                                           bars across the whole cell width
 sram_clock_arrival/not_built     ``3_place.odb``, before the clock tree    clock tree is not built
 sram_clock_arrival/              a required earliness of 100 ns at slow,   12 failures at the slow corner
 impossible_earliness             run only once a clock tree database

@@ -16,6 +16,7 @@ of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
 current beside the macro gaps (:doc:`power_grid`), the DRC of the grid's
 row-end bridges (:doc:`grid_drc`), the rail current in a
 run of scan flops in run full-e321849 (:doc:`rail_current_trial`), the
+cell supply pins in the grid check's model (:doc:`rail_pin_model`), the
 hand-off views of run full-aab7ca4 (:doc:`views_aab7ca4`) and the Liberty
 model of run full-5650bbd against the block (:doc:`views_5650bbd`).
 

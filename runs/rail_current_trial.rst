@@ -154,3 +154,12 @@ rail, so the solver's links overstate the current of such a rail (40.6 uA
 here at the typical corner with the run out of the model, against
 0.328 mA). Our check reads the solver's currents as they are. Whether run
 full-9126cb5 had such a run of flops there was not queried.
+
+Follow-up
+---------
+
+The links are an artefact of the solver's model, not of the layout. Our
+check's own corners now read each cell's supply pin as its bar on the rail
+(:doc:`rail_pin_model`). On the layout of run full-5650bbd, which is that
+of full-e321849, the rail through the flop run then carries at most
+54.9 uA at fast instead of 0.367 mA.
