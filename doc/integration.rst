@@ -108,7 +108,7 @@ south    564.84, 1,694.52             11.12 to 21.12   26.12 to 36.12
 
 The block draws 138.9 mW at the sustained workload at the typical corner,
 115.2 mW at the slow corner and 170.6 mW at the fast corner, which carries
-the largest supply current: 129.2 mA per rail at peak (run full-5650bbd,
+the largest supply current: 129.2 mA per rail at peak (run full-1e5e382,
 own grid check, each corner with its own cell and SRAM Liberty; the SRAM
 models have no leakage, so their share is an estimate). The taps do not
 share it evenly. At the fast corner the VDD taps carry, at peak and at 1.25
@@ -117,11 +117,11 @@ times peak:
 =======  ======================  ========  ===========
 edge     tap, x (um)             peak mA   1.25 x mA
 =======  ======================  ========  ===========
-north    271.56 to 481.56        23.1      28.8
-north    1,024.68 to 1,234.68    31.5      39.4
-north    1,777.80 to 1,987.80    18.3      22.8
-south    459.84 to 669.84        25.2      31.5
-south    1,589.52 to 1,799.52    31.2      39.0
+north    271.56 to 481.56        22.9      28.7
+north    1,024.68 to 1,234.68    31.8      39.8
+north    1,777.80 to 1,987.80    19.0      23.8
+south    459.84 to 669.84        24.3      30.4
+south    1,589.52 to 1,799.52    31.1      38.9
 =======  ======================  ========  ===========
 
 The VSS taps carry within 1 mA of their VDD neighbours. The report of
@@ -139,8 +139,9 @@ The processor grid must bring TopMetal2 onto all ten taps:
   by the abstract's obstructions.
 
 The block's static drop is measured from its taps as ideal sources: at
-1.25 times peak, 5.42 mV on VDD and 5.24 mV on VSS at the fast corner and
-4.46 and 4.31 mV at the slow corner (run full-5650bbd, own grid check). The drops of the processor grid up to
+1.25 times peak, 6.03 mV on VDD and 5.99 mV on VSS at the fast corner and
+4.96 and 4.91 mV at the slow corner (run full-1e5e382, own grid check,
+with each cell's supply pin read as its bar on the rail). The drops of the processor grid up to
 the taps add to these, so the 24 mV limit at 1.25 times peak is shared
 between the levels. The level above must hold its own drop to each tap under
 the remainder, about 18 mV, less whatever margin it keeps.
@@ -367,29 +368,44 @@ protects the top's wire up to the gates that it drives at the top.
 What was not checked at block level
 -----------------------------------
 
-Run full-5650bbd passed sign-off in both modes at all three corners. What
-the level above must know:
+Run full-1e5e382 passed sign-off in both modes at all three corners, and
+our own checks passed in the same run. What the level above must know:
 
-- One VDD Metal1 rail segment north of u_sch3a is over 70% of the LEF DC
-  current limit at 1.25 times peak in our grid check (149.0% of that bar
-  at the fast corner), in a run of scan flops whose supply pins the IR
-  solver joins with links. Every strap, via and tap is under the bar.
-- Sign-off's DRC does not check metal density.
+- Sign-off's DRC does not check density. The kit's density deck
+  (``run_drc.py --density_only``) on the block's GDS of run full-5650bbd,
+  whose final database is the same as that of full-1e5e382, found the
+  block without fill under the kit's minimum density on Activ (33.1%
+  against 35%), Metal1 to Metal5 (13.2% to 25.3% against 35%) and
+  TopMetal2 (0.6% against 25%, only the taps), with local fill-window
+  rules also failing on Activ and Metal1 to Metal5. TopMetal1 (49.6%) and
+  GatPoly (23.7%) passed. Fill is left to the level above, together with
+  the extraction and timing that it changes.
+- The kit's antenna deck found no violation on the same GDS. A stricter
+  copy that gives no credit to a diode joined only by a higher metal
+  flagged four gates at cumulative ratios of 201.0 to 226.3 against 200:
+  three inside the SRAM macros behind u_lq1 A_ADDR[3] and B_ADDR[3] and
+  u_l3q B_CLK, where the macro's own wiring counts, and the GATE input of
+  the clock gate u_engine2.u_pre_gate.
+- Sign-off's IR figure comes from its solver with every rectangle of a
+  cell's supply pin linked to the others, which shorts the rail under each
+  cell. Our grid check reads each cell's pin as its bar on the rail
+  (runs/rail_pin_model.rst), and its slow and fast drops were about 11%
+  above the linked model's on this layout.
 - Power and drop at the slow and fast corners use the kit's SRAM Liberty
   at those corners, which has no leakage, so the SRAM share is an
   estimate.
 - The Liberty model covers func mode only. The abstract was not routed into
   a level above, so pin access and the landing of supply on the taps were not
-  tried in a router. The kit's antenna deck was not run on the block's GDS.
+  tried in a router.
 - LVS treats the SRAM macros as black boxes. MBIST passes in simulation of
   the final netlist only.
 - Crosstalk was not analysed.
 - The west interface is placed about 600 to 790 um from its pins (run
   full-aab7ca4), in the south band, where the plan puts it within about
   100 um. The west budget is still met, with +0.454 ns of setup slack on
-  sw_valid at the slow corner (run full-5650bbd).
+  sw_valid at the slow corner (run full-1e5e382).
 
-The open item stands in ``signoff/pending`` with its figure.
+Nothing stands in ``signoff/pending``.
 
 Hierarchy
 ---------

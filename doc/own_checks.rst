@@ -216,23 +216,24 @@ impossible_earliness             run only once a clock tree database
 Results
 -------
 
-=================  =====================  ===============================================
-check              input                  result
-=================  =====================  ===============================================
-check-scan         ``3_place.odb``        pass, 8 chains of 1,270 to 1,271 flops, 10,166
-                                          scan flops, 35 s
-check-reset-x      RTL                    pass, 28 cycles in reset and 1,000 after
-                                          release, about 1 s
-check-power-grid   run full-aab7ca4       fail, Metal1 rails at 121.6% (slow) and 148.1%
-                                          (fast) of the 70% bar at 1.25 x, drop 6.46 mV
-                                          at fast, 3 min 10 s
-check-sram-clock   none                   not run, no clock tree database yet
-selftest           the cases above        four cases rejected as expected;
-                                          impossible_earliness not run, since no clock
-                                          tree database exists in the flow's results
-=================  =====================  ===============================================
+In run full-1e5e382 (``make signoff`` at 1e5e382, runs/full_1e5e382.rst):
 
-The SRAM clock script has so far run only on scratch data, a trial clock
-tree built from ``3_place.odb``, on which impossible_earliness was also
-rejected as expected. The power grid check ran on run full-aab7ca4, and
-its five bad cases were rejected as expected (runs/power_grid.rst).
+=================  =========================  ===========================================
+check              input                      result
+=================  =========================  ===========================================
+check-floorplan    ``6_final.odb``            pass, utilisation 52.4%
+check-scan         ``6_final.odb``            pass, 8 chains, 8,641 scan flops
+check-reset-x      RTL                        pass, 28 cycles in reset and 1,000 after
+                                              release
+check-power-grid   the run's sign-off folder  pass, worst Metal5 at 78.8% and Metal1 rail
+                                              at 49.2% of the 70% bar at fast, drop
+                                              6.03 mV at fast at 1.25 x, about 3 min
+check-sram-clock   ``6_final.odb``            pass, 1.567 ns early at slow and 0.679 ns
+                                              at fast
+=================  =========================  ===========================================
+
+The bad cases ran in a CI trial on a clean clone at 0d5593b: every case
+was rejected as expected except impossible_earliness, which was not run
+because CI stops after placement and so has no clock tree database. That
+case was rejected as expected on a trial clock tree built from
+``3_place.odb``.

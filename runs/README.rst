@@ -7,8 +7,9 @@ parasitics that stage has. Cells are placed standard cells with scan flops,
 ties and repair buffers, without fill; area is standard-cell area.
 Function-only runs (bench, gate-level, coverage, mutants) have records of
 their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
-figures of run full-5650bbd, written by ``make signoff RECORD=1``, against
-which later sign-off runs are compared.
+figures of run full-1e5e382, written by ``make signoff RECORD=1``, against
+which later sign-off runs are compared. They are the same as those of run
+full-5650bbd.
 
 The shift-mode clock tap, shift-mode hold and clock pin slew have records
 of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
@@ -188,3 +189,15 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - 0.987
      - 49,355
      - :doc:`full_5650bbd`
+   * - full-1e5e382
+     - 1e5e382 (RTL 97ad3e6), one make from an empty build
+     - whole pass: 6_final, sign-off (SIGNOFF PASS; every own check passes);
+       same final database as full-5650bbd
+     - +0.454
+     - 0
+     - func +0.069 / +0.039; shift +0.069 / +0.039
+     - 0
+     - 0
+     - 0.987
+     - 49,355
+     - :doc:`full_1e5e382`, :doc:`rail_pin_model`

@@ -223,14 +223,14 @@ and drop within 0.5%. The kit's SRAM Liberty has no leakage at any corner,
 so the macro power (31.1 mW typical) and the slow corner's power are
 estimates, and metal resistance is not raised for 125 C.
 
-``runs/ir_drop.png`` shows the drop of every instance pin of run
-full-5650bbd at the typical corner (it showed runs full-aab7ca4 and
-full-9126cb5 before) (sign-off's ``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv``), VDD left and VSS right, in 7.56 um bins (two rows)
-from blue at 0 to the run's worst pin (red). It was drawn by
-``scripts/ir_drop_png.py build/signoff/baldachin_sfb/ir runs/ir_drop.png
---bin-um 7.56``. The drop is largest at the east edge, farthest from the
-taps, and in the south pin window between the two south taps.
+``runs/ir_drop.png`` showed the drop of every instance pin at the typical
+corner of runs full-aab7ca4, full-9126cb5 and full-5650bbd in turn, from
+sign-off's voltage files. It now shows our fast corner of run
+full-1e5e382, with each cell's supply pin read as its bar on the rail
+(:doc:`full_1e5e382`), VDD left and VSS right, in 7.56 um bins (two rows)
+from blue at 0 to the run's worst pin (red). The drop is largest at the
+east edge, farthest from the taps, and in the south pin window between the
+two south taps.
 
 The five bad cases of the check (tests/cases/check_power_grid) were
 rejected as expected.
