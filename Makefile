@@ -34,6 +34,7 @@ function:
 include flow.mk
 include checks.mk
 include backend.mk
+include eco1.mk
 
 # CI
 ci:

@@ -1,0 +1,80 @@
+include = "signoff/baldachin_sfb_eco1.limits.toml"
+design = "design_eco1.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/baldachin_sfb/eco1/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/baldachin_sfb/eco1/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/baldachin_sfb/eco1/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+# POWER
+# The sustained workload's steady window gives peak power, and the block's
+# TopMetal2 taps are its only feed points.
+[power]
+mode = "func"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# SCAN
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in", "test_scan_out"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and the eight chains stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register of the map has a field above bit 26, so these bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a field above bit 26, so these bits are ignored on writes"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers pass the pins straight through, so scan controls every reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regport.ack_level"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_addr", "u_regport.held_we", "u_regport.held_wdata", "u_regport.read_hold"]
+reason = "held while the request or acknowledge level that qualifies them is stable; the receiving side loads them on the synchronised edge"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_scan_en", "test_scan_in"]
+reason = "test pins, held at 0 in functional operation"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/mbist_stuck_bit_eco1.patch"
+fails = "bench:run/test=mbist"
