@@ -162,11 +162,30 @@
    // frame length
    assign frame_enable = write_frame & ~frame_refused;
  
-@@ -359,6 +376,7 @@
-       ADDR_MBIST_FAIL[3:0]: read_misc <= {4'd0, mbist_fail};
-       ADDR_SCHED_PTR[3:0]: read_misc <= {6'd0, sched_level, sched_entry};
-       ADDR_ROUND[3:0]: read_misc <= round;
-+      ADDR_CLIP[3:0]: read_misc <= {5'd0, clip_bits};
+@@ -336,6 +353,7 @@
+   logic [15:0] read_misc;
+   logic [16:0] read_slot;        // gain, base, width, enable
+   logic [16:0] read_count;
++  logic        read_clip_page;
+ 
+   assign read_done = access_done & ~we_copy;
+ 
+@@ -362,6 +380,8 @@
        default: read_misc <= '0;
      endcase
      read_slot <= {slot_gain[11*addr_copy[2:0] +: 11], slot_base[3*addr_copy[2:0] +: 3], slot_width[2*addr_copy[2:0] +: 2], slot_enable[addr_copy[2:0]]};
++    // CLIP joins at the hold stage, so the page-0 select is left as it was
++    read_clip_page <= addr_copy == ADDR_CLIP;
+     if (addr_copy[7:3] == PAGE_SLOT_START) begin
+       read_count <= {started[addr_copy[2:0]], start_round[16*addr_copy[2:0] +: 16]};
+     end else begin
+@@ -379,7 +399,8 @@
+   always_ff @(posedge hold_clk) begin
+     read_hold <= ({16'd0, read_misc} & {32{read_page[0]}})
+                  | ({5'd0, read_slot[16:6], 10'd0, read_slot[5:0]} & {32{read_page[1]}})
+-                 | ({15'd0, read_count} & {32{read_page[2]}});
++                 | ({15'd0, read_count} & {32{read_page[2]}})
++                 | ({21'd0, clip_bits} & {32{read_clip_page}});
+   end
+ 
+ endmodule

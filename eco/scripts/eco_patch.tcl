@@ -342,10 +342,20 @@ proc loads {net} {
   return $count
 }
 
+# A clock leaf drives only sinks, no further buffer of the tree
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc nearest_net {nets point pin_name {type ""}} {
   set best ""
   foreach net $nets {
-    if {$type ne "" && [$net getSigType] ne $type} continue
+    if {$type ne "" && ([$net getSigType] ne $type || ![is_leaf $net])} continue
     set points [sinks $net $pin_name]
     if {![llength $points] || [loads $net] >= $::max_fanout} continue
     set xs 0
@@ -459,8 +469,8 @@ foreach entry $eco_registers {
     set nets [dict create]
     foreach other [dict get $eco_reset_peers $reset_net] {
       set peer [$block findInst [odb_name $other]]
-      if {$peer eq "NULL"} continue
-      set net [[$peer findITerm RESET_B] getNet]
+      if {$peer eq "NULL" || [set iterm [$peer findITerm RESET_B]] eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
       dict set nets [$net getName] $net
     }
     if {![dict size $nets]} {
@@ -575,14 +585,24 @@ foreach inst [$block getInsts] {
   if {[lindex $source 0] ne "flop" || [clock_root [lindex $source 1]] ne "core_clk"} continue
   lappend core_flops $inst
 }
+# A flop between two neighbours on its own clock leaf adds no skew to the
+# shift path, so other positions count as a millimetre further away.
+set leaf_penalty [expr {1000 * $dbu}]
 foreach name [dict keys $created_regs] {
   set inst [dict get $created_regs $name]
   set here [center $inst]
+  set clock [[$inst findITerm CLK] getNet]
   set best ""
   foreach flop $core_flops {
     set chain [dict get $chain_of [$flop getName]]
     if {[dict get $added $chain] >= $share} continue
     set d [distance [center $flop] $here]
+    set previous [lindex [scan_source [$flop findITerm SCD]] 1]
+    foreach neighbour [list $flop $previous] {
+      if {[[$neighbour findITerm CLK] getNet] ne $clock} {
+        incr d $leaf_penalty
+      }
+    }
     if {$best eq "" || $d < $best_distance} {
       set best $flop
       set best_distance $d
@@ -600,7 +620,6 @@ foreach name [dict keys $created_regs] {
   dict set chain_of [$inst getName] $chain
   dict incr added $chain
   dict incr chain_length $chain
-  set core_flops [lsearch -all -inline -not -exact $core_flops $best]
   lappend core_flops $inst
   note "scan: $name ahead of [$best getName] in $chain"
 }
