@@ -249,3 +249,56 @@ replaced the plan's text.
        the shadow table and swap before it sets run.
      - ``+test=core_reset`` (reset after a swap, reload, swap and run
        against the model)
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (:doc:`eco`) was reviewed before the patches were written.
+EC-3 was checked with ``signoff run --only lock`` on the ECO
+configuration, where 2 of 2 items passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - A flag taken where the saturation is computed has four 22-bit adders
+       and their compares in its fan-in at each level, and about 34 bits a
+       rail at ingress. The ECO copies fan-in cones by register and gate
+       names do not match the routed database, so about 330 adder bits
+       (1,300 to 1,800 cells) would be built a second time, and every adder
+       operand flop would get a second load.
+     - medium
+     - Flags are decoded from the registered written word and its
+       registered write enable, one cycle after the write. A bit means the
+       written word holds 0x7FFF or 0x8000 in I or Q, which every saturated
+       sample does. The detection cones end at existing registers.
+     - * ``+test=clip`` (each slot through its gain, each level, a sample
+         exactly at full scale and one just below)
+       * the ECO run record: cells added, and the paths through the new
+         cells
+   * - EC-2
+     - The new read select for 0x09 leaves gates of the old read select
+       without loads. Removing them, as the plan says, fails the [frozen]
+       placement item, which counts a removed start cell.
+     - low
+     - The removed gates are listed under ``except`` in the [frozen] table
+       with that reason, and the ECO's own goals bound cells removed as well
+       as cells added.
+     - the frozen check and goals of signoff/baldachin_sfb_eco1.toml
+   * - EC-3
+     - The lock check was expected to fail the ECO configuration, because no
+       locked limits file of its name is included. Checked with
+       ``signoff run --only lock``, it passes, since the check binds a
+       configuration only to a locked file of its own name. The real gap is
+       the converse: nothing held the ECO to the release's limits.
+     - medium as reported, low as found
+     - signoff/baldachin_sfb_eco1.limits.toml is locked as an unchanged copy
+       of the release limits, and the ECO configuration includes it. The
+       ECO's own goals stay in the project's configuration.
+     - the lock check of the ECO configuration

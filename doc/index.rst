@@ -13,6 +13,7 @@ contiguous band. It is a flat hard block in IHP SG13G2 at 133 MHz.
    constraints
    floorplan
    flow
+   eco
    verification
    own_checks
    design_review

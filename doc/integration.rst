@@ -313,10 +313,19 @@ address  name            use
 0x06     SCHED_PTR       schedule entry and level
 0x07     SCHED_DATA      schedule word, written to the shadow table
 0x08     ROUND           rounds since run was set
+0x09     CLIP            sticky clip record, write 1 to clear (release 1.2)
 0x10+s   SLOT_CFG[s]     enable, width, base unit, gain of slot s
 0x18+s   SLOT_UNDERFLOW  underflow rounds of slot s
 0x20+s   SLOT_START[s]   round in which slot s started
 =======  ==============  ==================================================
+
+CLIP is present from release 1.2 (ECO 1, :doc:`eco`). Bits [7:0] record a
+full-scale word written for each slot at ingress, and bits [10:8] a
+full-scale word out of the combiner of level 1, 2 and 3. Software can use it
+to set each slot's gain: a slot whose bit keeps setting has too much gain,
+and a level bit alone shows the node sum saturating. In release 1.1, 0x09
+reads 0. The ECO keeps the ports, pins and outline of release 1.1, and
+:doc:`eco` gives the comparison of its views with the release's.
 
 MBIST
 -----

@@ -113,6 +113,8 @@ address  name            access  fields
 0x06     SCHED_PTR       RW      [7:0] entry; [9:8] level (1 to 3)
 0x07     SCHED_DATA      WO      [15:0] schedule word (reads 0)
 0x08     ROUND           RO      [15:0] round count since the run bit was set
+0x09     CLIP            W1C     [7:0] clip of slot s; [10:8] clip of level
+                                 1 to 3 (from release 1.2)
 0x10+s   SLOT_CFG[s]     RW      [0] enable; [2:1] log2 of width; [5:3] base
                                  unit; [26:16] gain (64 is unity)
 0x18+s   SLOT_UNDERFLOW  RO      [15:0] underflow rounds of slot s, saturating
@@ -123,6 +125,15 @@ address  name            access  fields
 All writable fields reset to 0 on core reset. A SCHED_DATA write stores the
 word at the entry of SCHED_PTR in the shadow table of the level it names, and
 then increments the entry (wrapping at 255).
+
+CLIP records full-scale words (0x7FFF or 0x8000 in I or Q). Bit s is set when
+a word of slot s that is written to a leaf queue holds full scale. Bit 7+L is
+set when the combiner of level L writes such a word to the next queue, or at
+level 3 to the east port, and this includes forwarded words. A dropped sample
+is never written and sets nothing, and a cycle in which a combiner writes
+nothing sets nothing. A bit can be read at most 8 core_clk cycles after the
+write that set it. Writing 1 clears a bit, a read has no side effect and bits
+31:11 read 0. Core reset clears CLIP and cfg reset does not.
 
 Requests that meet
 ------------------
@@ -148,6 +159,10 @@ sample while sw_ready is low            ignored
 leaf read and ingress write on one      both done (two ports); the read
 macro in one cycle                      decision uses the round snapshot
 returned credit and grant in one cycle  the returned credit goes first
+CLIP bit set in the cycle of a write    the bit stays set (from release 1.2)
+of 1 to it
+CLIP bit set in the cycle of a read     the order is free, and the bit
+                                        stays set (from release 1.2)
 ======================================  =====================================
 
 Resets

@@ -182,7 +182,23 @@ run                    what it checks                                           
                        cleared takes effect at once (CTRL.swap clear and
                        STATUS.active changed on the next read).
 ``+test=model``        the scoreboard against the Python model's vectors           all model rules
+``+test=clip``         ECO 1 only (eco/bench.patch). Each slot clips through its   EC-1
+                       gain, slots 2 and 3 land exactly on 0x8000 and 0x7FFF,
+                       0x7FFE and 0x8001 set nothing; level 1, 2 and 3 sums
+                       overflow one at a time; samples dropped for no credit,
+                       a full leaf and sw_ready low set nothing; a clear at
+                       the last edge before the set shows keeps the bit; core
+                       reset alone in traffic clears CLIP and cfg reset alone
+                       keeps it, each with an access in the first cycle after;
+                       reads while running, bits 31:11 read 0, a read does
+                       not clear. Every CLIP read is compared with the model.
 =====================  ==========================================================  ==================
+
+The bench of ECO 1 misses one mutant made for it: a clear that wins over a
+set in the same cycle. CLIP is read one stage after the access, so from the
+ports a clear in the cycle of a set cannot be told from a clear just after
+it. The 8-cycle bound is checked for bit 10 only, since leaf writes cannot be
+seen at the ports.
 
 In gate-level runs sign-off fills the memories and the bench's uninitialised
 variables at random. The bench initialises all of its own state and judges no

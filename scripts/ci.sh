@@ -66,6 +66,9 @@ else
   failures+=(function)
 fi
 
+# ECO 1: lock, design and bench on the patched copy
+step eco1-bench make eco1-bench
+
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
