@@ -103,25 +103,27 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)
 	VIEWS_CORNER=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lib.tcl RUN_LOG_NAME_STEM=7_views_lib_$*
 
 # SIGN-OFF
-# The whole flow to GDS and the views, then the sign-off command and our own
-# checks. Every step runs even after another fails, each into its own log,
+# Release 1.1 and ECO 1, each with its views, the sign-off command on its
+# configuration and our own checks on its database. The ECO is built beside
+# the release's sign-off, since both start from the release's final
+# database. Every step runs even after another fails, each into its own log,
 # and the target fails if any step did.
+RELEASE_CHECK_VARS  = FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
+  SCAN_DB=$(FLOW_RESULTS)/6_final.odb SRAM_DB=$(FLOW_RESULTS)/6_final.odb \
+  RESET_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_RUN=$(SIGNOFF_OUT) CHECKS_WORK=build/checks/release
+ECO1_CHECK_VARS     = FLOORPLAN_DB=$(ECO1_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
+  SCAN_DB=$(ECO1_RESULTS)/6_final.odb SRAM_DB=$(ECO1_RESULTS)/6_final.odb \
+  RESET_NETLIST=$(ECO1_RESULTS)/6_final.v POWER_RUN=$(ECO1_SIGNOFF_OUT) CHECKS_WORK=build/checks/eco1
+
 signoff: finish views
-	mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; : > $(SIGNOFF_LOGS)/summary.txt; \
-	for step in signoff-run $(SIGNOFF_CHECKS); do \
-	  echo "running $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
-	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    verdict=PASS; \
-	  else \
-	    verdict=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  printf '%-4s  %-16s  %s\n' $$verdict $$step "$$(grep -v '^make' $(SIGNOFF_LOGS)/$$step.log | tail -n 1)" >> $(SIGNOFF_LOGS)/summary.txt; \
-	done; \
-	cat $(SIGNOFF_LOGS)/summary.txt; \
-	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) sign-off steps failed"; \
-	test $$failed -eq 0
+	rm -rf $(SIGNOFF_LOGS)
+	@status=0; \
+	scripts/signoff_steps.sh $(SIGNOFF_LOGS) release signoff-run $(SIGNOFF_CHECKS) -- $(RELEASE_CHECK_VARS) & release=$$!; \
+	scripts/signoff_steps.sh $(SIGNOFF_LOGS) eco1 eco1-build eco1-signoff-run $(SIGNOFF_CHECKS) -- $(ECO1_CHECK_VARS) & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/summary-release.txt $(SIGNOFF_LOGS)/summary-eco1.txt; \
+	exit $$status
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed
 signoff-run:

@@ -125,3 +125,7 @@ $(ECO1_WORK)/lef_compare.txt: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(ECO1_VIEWS_DIR)/$
 # SIGN-OFF OF THE ECO
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(ECO1_SIGNOFF_OUT)
+
+# The ECO database and its views, as one step of make signoff
+.PHONY: eco1-build
+eco1-build: eco1 eco1-views

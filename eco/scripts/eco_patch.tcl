@@ -438,7 +438,7 @@ if {$moved} {
 set start_list [open $::env(ECO_START_LIST) w]
 foreach inst [$block getInsts] {
   if {[dict exists $start_place [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-    puts $start_list [list [$inst getName] {*}[$inst getLocation]]
+    puts $start_list [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
 }
 close $start_list
@@ -625,10 +625,58 @@ foreach name [dict keys $created_regs] {
 }
 note "chains after: [dict values $chain_length]"
 
+# REPAIR BEFORE ROUTING
+# Slew, load, setup and hold of the new logic are repaired on estimates
+# first, with buffers only, so that the rounds on extracted parasitics have
+# little left to do. Hold is repaired in func and in shift.
+source $::env(RELEASE_SCRIPTS)/set_rc.tcl
+proc load_mode {mode} {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  set ::clock_tree_built 1
+  source [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+source [file join [file dirname [info script]] eco_guard.tcl]
+eco_repair $start_place 3
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_place [$inst getName]] && [$inst isPlaced]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_place $name] && [lrange [dict get $start_place $name] 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "ECO1: $moved start cells moved in the repair"
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_place [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+    lappend repaired $inst
+  }
+}
+note "repair before routing: [llength $repaired] buffers"
+
 # ROUTING
 # Every net with a new or removed pin loses its wires and is routed again.
 set reroute [dict create]
-foreach inst $new_cells {
+foreach inst [concat $new_cells $repaired] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {

@@ -14,8 +14,8 @@ source $scripts/set_rc.tcl
 set start [dict create]
 set list [open $::env(ECO_START_LIST)]
 while {[gets $list line] >= 0} {
-  lassign $line name x y
-  dict set start $name [list $x $y]
+  lassign $line name x y master
+  dict set start $name [list $x $y $master]
 }
 close $list
 
@@ -74,13 +74,7 @@ proc electrical {label} {
   return $count
 }
 
-proc hold_start {value} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start [$inst getName]]} {
-      $inst setDoNotTouch $value
-    }
-  }
-}
+source [file join [file dirname [info script]] eco_guard.tcl]
 
 # ROUND
 extract $round $stage
@@ -97,14 +91,7 @@ if {$misses && $round <= $::env(ECO_ROUNDS)} {
   }
   remove_fillers
   global_route -start_incremental
-  hold_start 1
-  load_mode func
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-  load_mode shift
-  repair_timing_helper -hold
-  hold_start 0
+  eco_repair $start 2
 
   set status [dict create]
   foreach inst [$block getInsts] {
@@ -163,11 +150,11 @@ if {$misses && $round <= $::env(ECO_ROUNDS)} {
   } else {
     puts "ECO1: round $round extraction shows nothing over"
   }
-  # The release's fill cells return wherever no new cell stands, and new
-  # fill closes the gaps that are left.
+  # The release's fill cells return wherever no new or resized cell stands,
+  # and new fill closes the gaps that are left.
   set rows [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} continue
+    if {![$inst isPlaced]} continue
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -212,7 +199,7 @@ if {$misses && $round <= $::env(ECO_ROUNDS)} {
   set moved 0
   dict for {name place} $start {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+    if {$inst ne "NULL" && [$inst getLocation] ne [lrange $place 0 1]} {
       incr moved
     }
   }
