@@ -78,3 +78,27 @@ reason = "test pins, held at 0 in functional operation"
 [[fault]]
 patch = "tests/faults/mbist_stuck_bit_eco1.patch"
 fails = "bench:run/test=mbist"
+
+# ECO 1 AGAINST RELEASE 1.1
+# The release's routed database is the start. Ports, pins, their order, the
+# outline, every start cell's place and the clock tree are kept.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/baldachin_sfb/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "ECO 1 removes the gates of the old read hold select that the change leaves without loads (EC-2), and hangs its new flops on existing clock leaves"
+
+# Twice the cells that the patched synthesis predicts: the fan-in cones and
+# new registers copied in (423), and the released synthesis's cells that the
+# change leaves without loads (39), as eco/scripts/cone_patch.py counts them.
+[[goal]]
+figure = "cells_added"
+max = 846
+
+[[goal]]
+figure = "cells_removed"
+max = 78
+
+[[goal]]
+figure = "cells_moved"
+max = 0
