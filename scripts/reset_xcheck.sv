@@ -3,6 +3,7 @@
 
 module reset_xcheck_tb;
 
+  parameter bit JUDGE_SCAN_OUT = 1'b1;   // 0 for a netlist after scan insertion
   localparam real CORE_PERIOD_NS = 7.518;
   localparam real CFG_PERIOD_NS = 40.0;
   localparam int ACT_CYCLES = 4;         // core cycles in reset before the first check
@@ -28,6 +29,7 @@ module reset_xcheck_tb;
   int checked_in_reset = 0;
   int checked_after = 0;
   int failures = 0;
+  int scan_out_unknown = 0;
 
   // DESIGN
   // The link is quiet, no register is written and test pins are off.
@@ -86,7 +88,15 @@ module reset_xcheck_tb;
     check_output("fmt_valid", (^fmt_valid) === 1'bx, $sformatf("%b", fmt_valid), phase, cycle);
     check_output("fmt_sof", (^fmt_sof) === 1'bx, $sformatf("%b", fmt_sof), phase, cycle);
     check_output("reg_ack", (^reg_ack) === 1'bx, $sformatf("%b", reg_ack), phase, cycle);
-    check_output("test_scan_out", (^test_scan_out) === 1'bx, $sformatf("%b", test_scan_out), phase, cycle);
+    // After scan insertion each bit of test_scan_out is the last flop of a
+    // chain, and stitching by location can end a chain on a flop that has no
+    // reset by design, such as a BIST collar's capture register. The port
+    // carries nothing in func, so a netlist is judged on the others only.
+    if (JUDGE_SCAN_OUT) begin
+      check_output("test_scan_out", (^test_scan_out) === 1'bx, $sformatf("%b", test_scan_out), phase, cycle);
+    end else if ((^test_scan_out) === 1'bx) begin
+      scan_out_unknown++;
+    end
   endtask
 
   // RESET, RELEASE AND CHECKS
@@ -112,6 +122,10 @@ module reset_xcheck_tb;
 
     $display("outputs at the end: sw_ready %b, sw_credit_valid %b, fmt_valid %b, reg_ack %b",
              sw_ready, sw_credit_valid, fmt_valid, reg_ack);
+    if (!JUDGE_SCAN_OUT) begin
+      $display("not judged: test_scan_out, unknown in %0d of %0d samples, %b at the end",
+               scan_out_unknown, checked_in_reset + checked_after, test_scan_out);
+    end
     if (failures == 0) begin
       $display("RESET XCHECK PASS: %0d cycles in reset and %0d after release, no control output X or Z",
                checked_in_reset, checked_after);

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: scripts/scan_flush/run.sh WORK_FOLDER [DATABASE]"
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/scan_flush/run.sh WORK_FOLDER DATABASE"
   exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$1
-results=$root/build/flow/results/ihp-sg13g2/baldachin_sfb/base
+database=$2
 chains=8
 
 fail() {
@@ -15,20 +15,7 @@ fail() {
   exit 1
 }
 
-# DATABASE
-# The latest stage that exists, unless one is named
-if [ $# -eq 2 ]; then
-  database=$2
-else
-  database=""
-  for stage in 6_final 5_route 4_cts 3_place; do
-    if [ -f "$results/$stage.odb" ]; then
-      database=$results/$stage.odb
-      break
-    fi
-  done
-  [ -n "$database" ] || fail "no database from placement on in $results"
-fi
+[ -n "$database" ] || fail "no database was named"
 [ -f "$database" ] || fail "database $database is missing"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -48,12 +35,14 @@ grep "^chain .*: structure" "$work/netlist.log" || true
 
 scan_flops=""
 plusargs=()
+lengths=()
 longest=0
 while read -r key first second; do
   if [ "$key" = scan_flops ] && [[ $first =~ ^[0-9]+$ ]] && [ -z "$second" ]; then
     scan_flops=$first
   elif [ "$key" = chain ] && [[ $first =~ ^[0-9]+$ ]] && [[ $second =~ ^-?[0-9]+$ ]]; then
     plusargs+=("+chain$first=$second")
+    lengths+=("$second")
     longest=$(( second > longest ? second : longest ))
   else
     fail "unparsed line in chains.txt: $key $first $second"
@@ -61,6 +50,7 @@ while read -r key first second; do
 done < "$work/chains.txt"
 [ -n "$scan_flops" ] && [ "$scan_flops" -gt 0 ] || fail "the netlist has no scan flops"
 [ ${#plusargs[@]} -eq $chains ] || fail "chains.txt lists ${#plusargs[@]} chains, not $chains"
+echo "chain lengths: ${lengths[*]}, $scan_flops scan flops"
 average=$(( scan_flops / chains + 1 ))
 cycles=$(( (longest > average ? longest : average) + 64 ))
 

@@ -10,6 +10,16 @@ set chain_count $::env(SCAN_CHAINS)
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
+# SCAN PORTS
+set port_names [lmap bterm [$block getBTerms] { $bterm getName }]
+foreach direction {in out} {
+  set ports [lsearch -all -glob $port_names [format {test_scan_%s\[*\]} $direction]]
+  if {[llength $ports] != $chain_count} {
+    puts "FAIL: the design has [llength $ports] test_scan_$direction ports, not $chain_count"
+    exit 1
+  }
+}
+
 # NETLIST
 write_verilog $work/netlist.v
 
