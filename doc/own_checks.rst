@@ -12,7 +12,8 @@ or a time-out. It never reports a pass for a step that did not run.
 target              script                               reads
 ==================  ===================================  =============================
 check-scan          ``scripts/scan_flush/run.sh``        a placed or later database
-check-reset-x       ``scripts/reset_xcheck.sh``          the RTL of ``design.json``
+check-reset-x       ``scripts/reset_xcheck.sh``          the RTL of ``design.json``, or
+                                                         a final netlist
 check-power-grid    ``scripts/check_power_grid.py``,     a signoff run with the checks
                     ``scripts/power_corner.tcl``         power, ir and parasitics
 check-sram-clock    ``scripts/sram_clock_arrival.tcl``   a database after the clock
@@ -20,7 +21,11 @@ check-sram-clock    ``scripts/sram_clock_arrival.tcl``   a database after the cl
 check-own-selftest  ``tests/cases/*/run.sh``             the bad cases below
 ==================  ===================================  =============================
 
-Scratch files go to ``build/checks/``.
+Scratch files go to ``build/checks/`` unless CHECKS_WORK names another
+folder. The database, netlist and sign-off run of each check can be given on
+make's command line (SCAN_DB, RESET_NETLIST, POWER_RUN, SRAM_DB,
+FLOORPLAN_DB), so that ``make signoff`` runs every check on the database of
+release 1.1 and on that of ECO 1, each into its own folder.
 
 Scan shift
 ----------
@@ -64,7 +69,14 @@ The link is quiet, no register is written and test_mode is 0.
 3. Both resets are released together, and 1,000 more cycles are sampled.
 
 Every sample of sw_ready, sw_credit_valid, sw_credit_slot, fmt_valid,
-fmt_sof, reg_ack and test_scan_out must be 0 or 1. Icarus runs with
+fmt_sof, reg_ack and test_scan_out must be 0 or 1.
+
+With RESET_NETLIST the same bench simulates that gate-level netlist with the
+kit's cell models, and flop and latch outputs get 100 ps of delay, as in the
+scan flush. test_scan_out is not judged there and a line says so: scan chain
+2 ends on a BIST capture flop that has no reset by design, so the port is
+unknown after reset in every netlist, while in the RTL it is tied to 0. It
+carries nothing in func mode. Icarus runs with
 ``-gsupported-assertions``, and any line from the simulation other than the
 testbench's own, such as an ``$error`` of the RTL, fails the check.
 
@@ -194,6 +206,8 @@ scan_flush/tied_scan_input       tying low the SCD pin of the 600th flop   chain
                                  of chain 3, in a copy of ``3_place.odb``
 reset_xcheck/lost_reset          removing the reset of reg_ack in a copy   reg_ack is x in reset, cycle 4
                                  of the RTL
+reset_xcheck/tied_reset          tying RESET_B of the run flop high in a   fmt_valid is x after release,
+                                 netlist written from ``3_place.odb``      core cycle 18
 check_power_grid/over_limit      a small run folder with one Metal5        1.5625 mA/um, over 1.400 mA/um
                                  segment at 1.0 mA on 0.8 um
 check_power_grid/broken_bridge   a Metal5 segment across a 0.5 um break    segment lies on no supply shape

@@ -99,6 +99,22 @@ check's typical corner is still sign-off's linked model; and the ECO
 spends a round on SRAM inputs that are inside the slew limit but within
 its margin.
 
+## Release 1.2 (ECO 1, in progress)
+
+ECO 1 adds the W1C register CLIP at 0x09, which records full-scale words
+per slot at ingress and per level out of the combiners (doc/eco.rst,
+doc/interface.rst). It is a scripted functional ECO on the routed database
+of release 1.1. The released RTL, bench and flow are not edited: the RTL
+and bench changes are eco/rtl.patch and eco/bench.patch, applied by make to
+a copy under build/, and the ECO stage (`make eco1`) patches the release's
+6_final.odb in the flow variant eco1. `make signoff` builds both databases
+and runs the sign-off command on signoff/baldachin_sfb.toml and on
+signoff/baldachin_sfb_eco1.toml, with every own check on both.
+
+Release 1.2 is **not signed off yet**, and release 1.1 stays the signed-off
+hand-off. What has run so far is listed in runs/eco1_development.rst. No
+uninterrupted `make signoff` with the ECO has been run.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD,
@@ -112,8 +128,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 This is what CI runs (`.ci/run`): the lock, design and bench checks of the
 sign-off with mutants and coverage, the flow through placement, the early sign-off on the
-placed database, the floorplan and scan target check, and the project's own
-check scripts with their bad-input cases.
+placed database, the floorplan and scan target check, the project's own
+check scripts with their bad-input cases, and the lock, design and bench
+checks of ECO 1 on the patched copy.
 
 ## Hand-off
 
@@ -146,6 +163,7 @@ doc/integration.rst is the integration guide that goes with them.
 | doc/ | specification, interface, constraints, floorplan, verification, review |
 | runs/ | run table and run records |
 | tests/cases/ | inputs the project writes for its tests |
+| eco/ | ECO 1: RTL and bench patches, the list of changed registers, the ECO stage's scripts |
 
 ## Main targets
 
@@ -156,7 +174,9 @@ doc/integration.rst is the integration guide that goes with them.
 | `make place` | synthesis, floorplan, placement |
 | `make early` | early sign-off on the placed database |
 | `make check-floorplan` | floorplan, pin, tap and scan targets |
-| `make signoff` | the whole flow to GDS with the ECO, the views, the whole sign-off, own checks (RECORD=1 writes runs/signoff.csv) |
+| `make eco1-bench` | lock, design and bench checks of ECO 1 on the patched copy |
+| `make eco1` | ECO 1 on the release's routed database, to the variant's GDS |
+| `make signoff` | the whole flow to GDS with its ECO rounds, ECO 1 and both sets of views, the sign-off of release 1.1 and of ECO 1, own checks on both databases (RECORD=1 writes runs/signoff.csv) |
 
 The design is hardened flat, so flat timing across a hierarchy does not
 apply.
