@@ -201,3 +201,26 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - 0.987
      - 49,355
      - :doc:`full_1e5e382`, :doc:`rail_pin_model`
+   * - release-dbd3f63
+     - dbd3f63 (release 1.1), one make from an empty build
+     - whole pass: 6_final (ECO rounds +0.454 / +1.648); sign-off fails its
+       lock check only, on the ECO's locked limits file that dbd3f63 predates
+     - +0.454
+     - 0
+     - func +0.069 / +0.039; shift +0.069 / +0.039
+     - 0
+     - running at the time of the record
+     - not read
+     - not read
+     - :doc:`eco1_development`
+   * - eco1-dev
+     - cccbf5b, ECO 1 on the final database of release-dbd3f63
+     - patch and first extraction (round 1 of the ECO rounds, repair running)
+     - -0.148 (new paths only)
+     - not read
+     - func +0.076 / +0.020; shift +0.076 / +0.020
+     - 0
+     - not run
+     - not read
+     - 49,321 start cells; 423 copied in, 55 repair buffers, 47 removed
+     - :doc:`eco1_development`

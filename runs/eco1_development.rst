@@ -9,6 +9,35 @@ None of the figures below is a sign-off figure of release 1.2, and no
 ``signoff run`` of the ECO configuration beyond its lock, design and bench
 checks has been made.
 
+Release 1.1 rebuilt
+-------------------
+
+Run release-dbd3f63 is ``make signoff RECORD=1`` at dbd3f63 (release 1.1)
+on a fresh clone with an empty build folder, started at 14:39. It reached
+its final database at 18:28, much later than run full-1e5e382 (3 hours
+for the whole run), because the ECO trials and two helpers' simulations
+shared the cores with it. The md5 of its databases:
+
+==================  ================================
+file                md5
+==================  ================================
+3_place.odb         655ee09e4d82c6163e9234bc924d4d3e
+4_cts.odb           72f55072edfba68c784369d1d14a98d7
+5_1_grt.odb         d806813de3d82e1ae21278e4507d1826
+5_2_route.odb       f3fc4d6c48410d303de04aae1538c0bb
+6_final.odb         c6ab3c4dd21194d6f20adabfc6d1bb03
+6_final.v           77c7f4fe130133ca19de1fb172765495
+==================  ================================
+
+No md5 of run full-1e5e382 was kept, so these cannot be compared with it.
+They are the reference for the next rebuild. Its ECO rounds gave the
+slack of full-1e5e382 (func setup +0.454 ns slow, +1.648 fast, hold
++0.069 and +0.039 after the last round). Sign-off's lock check fails it,
+since the lock now holds signoff/baldachin_sfb_eco1.limits.toml, which
+dbd3f63 predates. Every other check that had finished when this record was
+written passed (LVS 11 of 11, slack 42 of 42, gatesim 22 of 22, equiv 6 of
+6, and the rest); DRC was still running.
+
 Where CLIP is read
 ------------------
 
@@ -67,6 +96,47 @@ second. Each of these detailed routes took 10 to 25 minutes on the loaded
 machine. The trial was stopped before its ECO rounds to give the release's
 rebuild the cores. It ran an earlier form of the scripts, without the
 repair before routing.
+
+Patch on the final database of release 1.1
+------------------------------------------
+
+``make eco1`` at cccbf5b on 6_final.odb of run release-dbd3f63, eight
+threads, beside that run's own sign-off:
+
+- 26 scan flops and 397 cone cells created; 46 cells and one antenna diode
+  removed without loads (buffers, inverters, nand2, nand3, o21ai), against
+  39 cells that the released synthesis predicts;
+- the new flops on 18 clock leaves, at most three on one, and three or
+  four in each chain but the last, which then hold 1,080 to 1,084 flops;
+- repair before routing, on estimates: setup from 20 endpoints over to
+  +0.013 ns (43 buffers, 29 cells sized), hold to -0.005 ns
+  (``u_sequencer.captured[59]``, a scan input) with 8 hold buffers; of 17
+  start cells that the repair sized up, 12 kept the new size in place and 5
+  had no room and got their own cell back;
+- 755 nets routed again: detailed routing from 1,315 violations to none,
+  then 39 antenna violations, 3 after the first repair and none after the
+  second, and 4 more after the route that followed, repaired in turn.
+
+The patch ran from 18:32 to 19:36 on eight threads beside the release's
+sign-off run, most of it in four detailed routes (one, then one after each
+antenna repair). The first round of the ECO then extracted the patched database
+as sign-off does:
+
+====================  ===============  ===============  ==============  ==============
+mode                  setup slow       hold slow        setup fast      hold fast
+====================  ===============  ===============  ==============  ==============
+func                  -0.148           +0.076           +1.664          +0.020
+shift                 +18.365          +0.076           +21.615         +0.020
+====================  ===============  ===============  ==============  ==============
+
+The setup misses are all on new paths, from the leaf write registers to
+``u_ingress.clip_slot[6]`` (-0.15 ns), ``clip_slot[2]``, ``[3]`` and
+``[4]``, and to ``clip_node[0]`` (-0.06 ns). Three pins are over their
+fanout limit: ``u_ingress.lq_wr_data[24]`` (12 against 8, a start flop whose
+net gained the decode's loads) and two of the repair's buffers. No start
+path came within the eight worst. The round's repair of these was still
+running when this record was written, so the ECO database has no final
+figures yet.
 
 Bench and lock
 --------------

@@ -112,8 +112,17 @@ and runs the sign-off command on signoff/baldachin_sfb.toml and on
 signoff/baldachin_sfb_eco1.toml, with every own check on both.
 
 Release 1.2 is **not signed off yet**, and release 1.1 stays the signed-off
-hand-off. What has run so far is listed in runs/eco1_development.rst. No
-uninterrupted `make signoff` with the ECO has been run.
+hand-off. What has run so far is in runs/eco1_development.rst (run
+eco1-dev at cccbf5b): the patch on the final database of release 1.1
+copies in 26 scan flops and 397 cone cells, removes 47 cells, keeps every
+start cell in place and the chains at 1,080 to 1,084 flops, and routes
+755 nets to no DRC violation. Its first extraction showed setup misses of
+up to -0.148 ns at slow on five of the new flag flops and three pins over
+their fanout limit, and no start path among the eight worst; the ECO rounds that repair them, the ECO's views, its sign-off and
+the own checks on its database have not run to the end. No uninterrupted
+`make signoff` with the ECO has been run. The bench of ECO 1 passes on the
+patched copy, CI included, with one listed miss: a clear that wins over a
+set in the same cycle is not caught (doc/verification.rst).
 
 ## Tools
 
