@@ -138,6 +138,27 @@ path came within the eight worst. The round's repair of these was still
 running when this record was written, so the ECO database has no final
 figures yet.
 
+Frozen check and goals on the patched database
+----------------------------------------------
+
+``signoff run --only frozen,goals`` on a copy of the ECO configuration
+whose files.odb named 5_eco1_patch.odb (the patch before its rounds, with
+no fill), first with an empty except list:
+
+::
+
+  FAIL  frozen       4 of 6 items passed, 124 s
+          fail placement: 46 changes: _54333_ (removed), _54334_ (removed), ...
+          fail clock_tree: 26 changes: clip_node[0]$_DFF_PN0_ (added), ...
+
+The tool's figures were cells_added 478, cells_removed 46, cells_resized
+12, cells_moved 0 and nets_rerouted 1,382, and the three goals on the
+change passed (the other two goals need the bench and the layout, which an
+``--only`` run leaves out). The removed fill cells are not counted. With the
+except list that eco/scripts/frozen_except.py writes from the patch report
+(the 46 removed gates and the 26 new clock sinks), the same check passed 7
+of 7 items.
+
 Bench and lock
 --------------
 
@@ -151,5 +172,5 @@ Not run
 The ECO stage on the final database of release 1.1, its rounds on
 extracted parasitics, fill and GDS, the views of the ECO and the LEF
 comparison, the sign-off of the ECO configuration beyond lock, design and
-bench (gate-level runs, equivalence, frozen and goals, timing, DRC, LVS,
-power and IR included), and the own checks on the ECO database.
+bench (gate-level runs, equivalence, timing, DRC, LVS, power and IR
+included; frozen and goals ran on the patch before its rounds only), and the own checks on the ECO database.

@@ -85,7 +85,84 @@ fails = "bench:run/test=mbist"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/baldachin_sfb/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# Written by eco/scripts/frozen_except.py from the patch report of run
+# eco1-dev (build/eco1/patch.txt)
+except = [
+  # gates of the old read hold select left without loads (EC-2)
+  "_54333_",
+  "_54334_",
+  "_54335_",
+  "_54336_",
+  "_54337_",
+  "_54338_",
+  "_54339_",
+  "_54340_",
+  "_54341_",
+  "_54342_",
+  "_54343_",
+  "_54344_",
+  "_54345_",
+  "_54346_",
+  "_54347_",
+  "_54348_",
+  "_54349_",
+  "_54350_",
+  "_54351_",
+  "_54352_",
+  "_54353_",
+  "_54354_",
+  "_54355_",
+  "_54356_",
+  "_54357_",
+  "_54358_",
+  "_54359_",
+  "_54360_",
+  "_54361_",
+  "_54362_",
+  "_54363_",
+  "_54364_",
+  "_54365_",
+  "_54366_",
+  "_54367_",
+  "_54368_",
+  "_54369_",
+  "_54370_",
+  "_54371_",
+  "place8372",
+  "place8373",
+  "place8374",
+  "place8375",
+  "place8376",
+  "place8377",
+  "place8720",
+  # new flops on existing clock leaves
+  "clip_node[0]$_DFF_PN0_",
+  "clip_node[1]$_DFF_PN0_",
+  "clip_node[2]$_DFF_PN0_",
+  "u_ingress.clip_slot[0]$_DFF_PN0_",
+  "u_ingress.clip_slot[1]$_DFF_PN0_",
+  "u_ingress.clip_slot[2]$_DFF_PN0_",
+  "u_ingress.clip_slot[3]$_DFF_PN0_",
+  "u_ingress.clip_slot[4]$_DFF_PN0_",
+  "u_ingress.clip_slot[5]$_DFF_PN0_",
+  "u_ingress.clip_slot[6]$_DFF_PN0_",
+  "u_ingress.clip_slot[7]$_DFF_PN0_",
+  "u_ingress.lq_wr_slot[0]$_DFF_PN0_",
+  "u_ingress.lq_wr_slot[1]$_DFF_PN0_",
+  "u_ingress.lq_wr_slot[2]$_DFF_PN0_",
+  "u_regport.clip_bits[0]$_DFF_PN0_",
+  "u_regport.clip_bits[10]$_DFF_PN0_",
+  "u_regport.clip_bits[1]$_DFF_PN0_",
+  "u_regport.clip_bits[2]$_DFF_PN0_",
+  "u_regport.clip_bits[3]$_DFF_PN0_",
+  "u_regport.clip_bits[4]$_DFF_PN0_",
+  "u_regport.clip_bits[5]$_DFF_PN0_",
+  "u_regport.clip_bits[6]$_DFF_PN0_",
+  "u_regport.clip_bits[7]$_DFF_PN0_",
+  "u_regport.clip_bits[8]$_DFF_PN0_",
+  "u_regport.clip_bits[9]$_DFF_PN0_",
+  "u_regport.read_clip_page$_DFF_P_",
+]
 reason = "ECO 1 removes the gates of the old read hold select that the change leaves without loads (EC-2), and hangs its new flops on existing clock leaves"
 
 # Twice the cells that the patched synthesis predicts: the fan-in cones and
