@@ -169,8 +169,9 @@ Bench and lock
 Not run
 -------
 
-The ECO stage on the final database of release 1.1, its rounds on
-extracted parasitics, fill and GDS, the views of the ECO and the LEF
-comparison, the sign-off of the ECO configuration beyond lock, design and
-bench (gate-level runs, equivalence, timing, DRC, LVS, power and IR
-included; frozen and goals ran on the patch before its rounds only), and the own checks on the ECO database.
+The ECO rounds on the final database of release 1.1 past the repair of
+round 1, fill and GDS, the views of the ECO and the LEF comparison, the
+sign-off of the ECO configuration beyond lock, design and bench
+(gate-level runs, equivalence, timing, DRC, LVS, power and IR included;
+frozen and goals ran on the patch before its rounds only), and the own
+checks on the ECO database.
