@@ -93,3 +93,26 @@ eco1. Its steps are:
    new fill closes the remaining gaps.
 #. The stock finish writes 6_final.odb, the netlist and the GDS of the
    variant.
+
+Sign-off of the ECO
+-------------------
+
+signoff/baldachin_sfb_eco1.toml includes the locked
+signoff/baldachin_sfb_eco1.limits.toml, which holds the release's limits
+unchanged, and names the patched design, the patched synthesis and the ECO
+database. Its [frozen] table starts from the release's 6_final.odb and keeps
+ports, pins, pin order, outline, placement and the clock tree. The gates
+that the change leaves without loads and the new flops, which are new sinks
+of existing clock leaves, are listed under ``except``. That list is written
+by eco/scripts/frozen_except.py from the patch report, so it must be written
+again whenever the patch changes.
+
+The project's goals on the change are in the same file: cells added and
+cells removed each at most twice what cone_patch.py predicts (423 and 39),
+and no start cell moved.
+
+``make signoff`` builds the ECO beside the release's own sign-off, then
+runs the sign-off command on the ECO configuration and every own check on
+the ECO database, each into its own folder under build/. The views of the
+ECO are written to build/eco1/views, and the build stops unless their LEF
+abstract is the same file as the release's.
