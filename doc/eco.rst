@@ -114,5 +114,5 @@ and no start cell moved.
 ``make signoff`` builds the ECO beside the release's own sign-off, then
 runs the sign-off command on the ECO configuration and every own check on
 the ECO database, each into its own folder under build/. The views of the
-ECO are written to build/eco1/views, and the build stops unless their LEF
+ECO are written to build/eco1/views, and their build fails unless the LEF
 abstract is the same file as the release's.
