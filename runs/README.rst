@@ -203,13 +203,14 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - :doc:`full_1e5e382`, :doc:`rail_pin_model`
    * - release-dbd3f63
      - dbd3f63 (release 1.1), one make from an empty build
-     - whole pass: 6_final (ECO rounds +0.454 / +1.648); sign-off fails its
-       lock check only, on the ECO's locked limits file that dbd3f63 predates
+     - whole pass: 6_final (ECO rounds +0.454 / +1.648); sign-off 29 passed,
+       failed only its lock check, on the ECO's locked limits file that
+       dbd3f63 predates
      - +0.454
      - 0
      - func +0.069 / +0.039; shift +0.069 / +0.039
      - 0
-     - running at the time of the record
+     - 0
      - not read
      - not read
      - :doc:`eco1_development`

@@ -34,9 +34,14 @@ They are the reference for the next rebuild. Its ECO rounds gave the
 slack of full-1e5e382 (func setup +0.454 ns slow, +1.648 fast, hold
 +0.069 and +0.039 after the last round). Sign-off's lock check fails it,
 since the lock now holds signoff/baldachin_sfb_eco1.limits.toml, which
-dbd3f63 predates. Every other check that had finished when this record was
-written passed (LVS 11 of 11, slack 42 of 42, gatesim 22 of 22, equiv 6 of
-6, and the rest); DRC was still running.
+dbd3f63 predates. Every other check passed:
+
+::
+
+  PASS  drc          3 of 3 items passed, 4836 s
+  SIGNOFF FAIL baldachin_sfb (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, record
+
+The run's own checks had not finished when this record was written.
 
 Where CLIP is read
 ------------------
