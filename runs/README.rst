@@ -216,9 +216,10 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - :doc:`eco1_development`
    * - eco1-dev
      - cccbf5b, ECO 1 on the final database of release-dbd3f63
-     - patch and first extraction (round 1 of the ECO rounds, repair running)
-     - -0.148 (new paths only)
-     - not read
+     - patch and two ECO rounds; round 1 extraction -0.148 on new paths only,
+       round 2 extraction nothing over
+     - +0.189
+     - 0
      - func +0.076 / +0.020; shift +0.076 / +0.020
      - 0
      - not run

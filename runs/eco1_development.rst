@@ -139,9 +139,20 @@ The setup misses are all on new paths, from the leaf write registers to
 ``[4]``, and to ``clip_node[0]`` (-0.06 ns). Three pins are over their
 fanout limit: ``u_ingress.lq_wr_data[24]`` (12 against 8, a start flop whose
 net gained the decode's loads) and two of the repair's buffers. No start
-path came within the eight worst. The round's repair of these was still
-running when this record was written, so the ECO database has no final
-figures yet.
+path came within the eight worst. Round 1 repaired them, routed 13 nets
+again and repaired one antenna, and the extraction of round 2 showed
+nothing over:
+
+====================  ===============  ===============  ==============  ==============
+mode                  setup slow       hold slow        setup fast      hold fast
+====================  ===============  ===============  ==============  ==============
+func                  +0.189           +0.076           +1.664          +0.020
+shift                 +18.365          +0.076           +21.615         +0.020
+====================  ===============  ===============  ==============  ==============
+
+The worst path of that extraction was not read. These are the flow's
+figures on its own extraction, not sign-off's. Fill, the final database
+and the GDS were being written when this record was written.
 
 Frozen check and goals on the patched database
 ----------------------------------------------
@@ -174,8 +185,7 @@ Bench and lock
 Not run
 -------
 
-The ECO rounds on the final database of release 1.1 past the repair of
-round 1, fill and GDS, the views of the ECO and the LEF comparison, the
+The finish of the ECO database (fill, final report and GDS) to its end, the views of the ECO and the LEF comparison, the
 sign-off of the ECO configuration beyond lock, design and bench
 (gate-level runs, equivalence, timing, DRC, LVS, power and IR included;
 frozen and goals ran on the patch before its rounds only), and the own
