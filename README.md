@@ -118,8 +118,12 @@ copies in 26 scan flops and 397 cone cells, removes 47 cells, keeps every
 start cell in place and the chains at 1,080 to 1,084 flops, and routes
 755 nets to no DRC violation. Its first extraction showed setup misses of
 up to -0.148 ns at slow on five of the new flag flops and three pins over
-their fanout limit, and no start path among the eight worst; the ECO rounds that repair them, the ECO's views, its sign-off and
-the own checks on its database have not run to the end. No uninterrupted
+their fanout limit, and no start path among the eight worst. One ECO round
+repaired them, and the second extraction showed nothing over (func setup
++0.189 ns slow, hold +0.076 / +0.020 ns; the flow's figures, not
+sign-off's). The frozen check passed on the patched database with the
+committed except list. The ECO's finish, views, sign-off and the own
+checks on its database have not run to the end. No uninterrupted
 `make signoff` with the ECO has been run. The bench of ECO 1 passes on the
 patched copy, CI included, with one listed miss: a clear that wins over a
 set in the same cycle is not caught (doc/verification.rst).
