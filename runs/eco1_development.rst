@@ -15,7 +15,7 @@ Release 1.1 rebuilt
 Run release-dbd3f63 is ``make signoff RECORD=1`` at dbd3f63 (release 1.1)
 on a fresh clone with an empty build folder, started at 14:39. It reached
 its final database at 18:28, much later than run full-1e5e382 (3 hours
-for the whole run), because the ECO trials and two helpers' simulations
+for the whole run), because the ECO trials and bench and check simulations
 shared the cores with it. The md5 of its databases:
 
 ==================  ================================
