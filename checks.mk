@@ -52,5 +52,6 @@ check-own-selftest:
 	tests/cases/reset_xcheck/run.sh $(CHECKS_WORK)/selftest/reset_xcheck $(CHECKS_PLACED) || status=1; \
 	tests/cases/check_power_grid/run.sh $(CHECKS_WORK)/selftest/check_power_grid || status=1; \
 	tests/cases/sram_clock_arrival/run.sh $(CHECKS_WORK)/selftest/sram_clock_arrival $(CHECKS_PLACED) $(CHECKS_TREE_DB) || status=1; \
+	tests/cases/views_compare/run.sh $(CHECKS_WORK)/selftest/views_compare || status=1; \
 	if [ $$status -eq 0 ]; then echo "own checks: every bad case that ran was rejected"; else echo "own checks: a bad case was not rejected"; fi; \
 	exit $$status

@@ -122,6 +122,17 @@ $(ECO1_WORK)/lef_compare.txt: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(ECO1_VIEWS_DIR)/$
 	  diff $^ | head -n 40; rm -f $@; echo "LEF abstract of the ECO differs from the release's"; exit 1; \
 	fi
 
+# MODEL AGAINST THE BLOCK
+# The ECO's Liberty models beside the ECO block's own timing under the
+# models' conditions, for one port of each interface, one corner a session.
+$(ECO1_VIEWS_DIR)/work/compare_%.tsv: $(ECO1_VIEWS_DIR)/$(VIEWS_NAME)_%.lib flow/scripts/views_compare.tcl
+	VIEWS_CORNER=$* $(ECO1_VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl RUN_LOG_NAME_STEM=7_views_compare_$*
+
+.PHONY: eco1-views-compare
+eco1-views-compare: $(foreach corner,slow typ fast,$(ECO1_VIEWS_DIR)/work/compare_$(corner).tsv)
+	python3 scripts/views_compare.py $(ECO1_VIEWS_DIR) $(VIEWS_NAME) > build/eco1/views_compare.txt; \
+	  status=$$?; cat build/eco1/views_compare.txt; exit $$status
+
 # SIGN-OFF OF THE ECO
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(ECO1_SIGNOFF_OUT)
