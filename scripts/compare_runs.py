@@ -6,7 +6,8 @@ timing/func/CORNER/setup.rpt) and the folder of our power grid check
 (ir_drop.txt and em.txt), and prints setup and hold slack per mode and
 corner, the five func paths with least setup slack at the slow corner, port
 skew, clock pin slew, IR drop and the worst current density at 1.25 times
-peak power per corner, utilization and power at the workload.
+peak power per corner, utilization, power at the workload, and signal
+wire length per layer with the via count, which show the layers that changed.
 
 Every figure must be found: a missing file, key or line stops the script
 with an error, so a table is never printed with a gap.
@@ -127,6 +128,12 @@ def main(argv):
                                  ("power_mw", "power at the workload", "mW", "%.2f")):
         a, b = (figure(f, key, s) for f, (_, s, _) in zip(figs, runs))
         rows.append((name, (fmt % a) + " " + unit, (fmt % b) + " " + unit, ("%+" + fmt[1:]) % (b - a)))
+    for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
+        key = "wire_length_%s_um" % layer
+        a, b = (figure(f, key, s) for f, (_, s, _) in zip(figs, runs))
+        rows.append(("wire on %s" % layer, "%.1f um" % a, "%.1f um" % b, "%+.1f" % (b - a)))
+    a, b = (figure(f, "vias", s) for f, (_, s, _) in zip(figs, runs))
+    rows.append(("vias", "%d" % a, "%d" % b, "%+d" % (b - a)))
     drops = [ir_drop(g) for _, _, g in runs]
     dens = [current_density(g) for _, _, g in runs]
     for corner in ("slow", "fast"):
