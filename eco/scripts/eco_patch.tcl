@@ -322,11 +322,20 @@ proc tree_nets {net} {
   return $found
 }
 
+# A new flop counts at its target: it is not placed yet, and its location
+# (the origin) pulled the middle of a leaf towards the core's corner, so that
+# later flops joined that leaf far from its other sinks (run eco1-dev: two
+# clock pins at 165 ps against the 150 ps limit at typ).
 proc sinks {net pin_name} {
   set points {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq $pin_name} {
-      lappend points [center [$iterm getInst]]
+      set inst [$iterm getInst]
+      if {[dict exists $::target [$inst getName]]} {
+        lappend points [dict get $::target [$inst getName]]
+      } else {
+        lappend points [center $inst]
+      }
     }
   }
   return $points
@@ -342,10 +351,15 @@ proc loads {net} {
   return $count
 }
 
-# A clock leaf drives only sinks, no further buffer of the tree
+# A clock leaf drives only the clock pins of registers and SRAMs: no further
+# buffer of the tree and no clock gate, whose net is a trunk of the tree.
 proc is_leaf {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+      return 0
+    }
+    if {[string match "*lgcp*" [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
   }
@@ -398,7 +412,14 @@ foreach entry $eco_registers {
   [$inst findITerm CLK] connect $leaf
   dict set target [$inst getName] $middle
   lappend clock_sinks $name
-  note "clock: $name on [$leaf getName] ([loads $leaf] loads)"
+  set xs {}
+  set ys {}
+  foreach point [sinks $leaf CLK] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  note "clock: $name on [$leaf getName] ([loads $leaf] loads, sinks within [format %.1f $span] um half perimeter)"
 }
 
 # LEGALISATION
