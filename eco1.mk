@@ -122,6 +122,15 @@ $(ECO1_WORK)/lef_compare.txt: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(ECO1_VIEWS_DIR)/$
 	  diff $^ | head -n 40; rm -f $@; echo "LEF abstract of the ECO differs from the release's"; exit 1; \
 	fi
 
+# CLIP PROOF
+# The bench cannot see from the ports whether a clear loses to a set in the
+# same cycle, so the sticky bits are proved on the patched register file, and
+# the proof must fail on a copy where the clear wins.
+.PHONY: eco1-formal
+eco1-formal: $(ECO1_SRC)/.applied
+	tests/formal/clip/run.sh $(ECO1_SRC)/rtl build/eco1/formal/proof
+	tests/cases/clip_formal/run.sh build/eco1/formal/clear_wins
+
 # MODEL AGAINST THE BLOCK
 # The ECO's Liberty models beside the ECO block's own timing under the
 # models' conditions, for one port of each interface, one corner a session.

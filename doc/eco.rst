@@ -78,8 +78,12 @@ eco1. Its steps are:
    only new cells into free sites.
 #. A new flop joins the nearest leaf of its clock (the same gated branch as
    in the patched synthesis) that drives fewer than eight sinks, and is
-   placed among that leaf's sinks. It takes the nearest branch of its reset
-   and of the scan enable.
+   placed among that leaf's sinks. A leaf drives only the clock pins of
+   registers and SRAMs; a net that feeds clock gates is a trunk of the tree
+   and takes no new flop. New flops already on a leaf count at their
+   targets, since they are not placed yet. It takes the nearest branch of
+   its reset and of the scan enable. The report gives each new flop's leaf
+   with its load count and the half perimeter of its sinks.
 #. Each new flop goes into the scan chain ahead of the nearest start flop on
    the core_clk tree, preferring neighbours on its own clock leaf, and no
    chain takes more than its share of the new flops.

@@ -4,7 +4,7 @@ Own checks
 Sign-off does not trace scan chains, does not look for unknown outputs after
 reset, compares no strap or via current with the LEF limits and does not
 measure how early the SRAM clocks arrive. Four scripts of our own cover these
-targets. Each is a target of ``checks.mk``, run from the project's root, and
+targets, and two more serve ECO 1. Each is a target of ``checks.mk``, run from the project's root, and
 each fails with a message on a missing input, a line it cannot parse, a crash
 or a time-out. It never reports a pass for a step that did not run.
 
@@ -18,6 +18,9 @@ check-power-grid    ``scripts/check_power_grid.py``,     a signoff run with the 
                     ``scripts/power_corner.tcl``         power, ir and parasitics
 check-sram-clock    ``scripts/sram_clock_arrival.tcl``   a database after the clock
                                                          tree, and ``func.sdc``
+eco1-formal         ``tests/formal/clip/run.sh``         the patched RTL of ECO 1
+eco1-views-compare  ``flow/scripts/views_compare.tcl``,  the ECO's views and database
+                    ``scripts/views_compare.py``
 check-own-selftest  ``tests/cases/*/run.sh``             the bad cases below
 ==================  ===================================  =============================
 
@@ -225,7 +228,21 @@ sram_clock_arrival/not_built     ``3_place.odb``, before the clock tree    clock
 sram_clock_arrival/              a required earliness of 100 ns at slow,   12 failures at the slow corner
 impossible_earliness             run only once a clock tree database
                                  exists
+views_compare/off_by_100ps       small models whose typ setup of           largest difference 0.1000 ns
+                                 sw_valid is 0.1 ns off the STA figure     against 0.0050 ns
+views_compare/no_fast_timing     the same with the fast corner's STA       compare_fast.tsv missing
+                                 figures removed
+clip_formal/clear_wins           a copy of the patched RTL in which a      failed assertion
+                                 clear wins over a same-cycle set (run     set_wins_over_clear
+                                 by ``make eco1-formal``)
 ===============================  ========================================  ================================
+
+The model comparison puts the ECO's Liberty models beside the ECO block's
+own timing under the models' conditions (one corner a session, driving
+cells out of the SDC, propagated clocks at zero source latency, no derate,
+no clock uncertainty) for one port of each interface, and fails above 5 ps.
+On the views of release 1.1 (run release-dbd3f63) it found them within
+1 ps.
 
 Results
 -------

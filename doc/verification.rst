@@ -200,6 +200,20 @@ ports a clear in the cycle of a set cannot be told from a clear just after
 it. The 8-cycle bound is checked for bit 10 only, since leaf writes cannot be
 seen at the ports.
 
+The sticky bits are therefore proved on the patched core register file
+(``make eco1-formal``, in CI). tests/formal/clip/clip_check.sv instantiates
+sfb_regport with every input free, cfg_clk and both resets included, and
+test_scan_en low. It takes a W1C clear from the register file's own copy of
+the access (address 0x09, write, data bit set) and a set from the clip_set
+input, and asserts for each of the eleven bits that a set alone sets, a
+clear alone clears, a set and a clear in the same cycle leave the bit set,
+neither holds it, and core reset clears it. It also asserts that a read of
+0x09 leaves bits [31:11] of the read hold at 0. SymbiYosys proves all of
+them by k-induction in about 3 s. The same proof fails on
+tests/cases/clip_formal/clear_wins.patch, where the clear wins, at the
+same-cycle assertion. The reg_rdata copy in the cfg_clk domain is not in the
+proof.
+
 In gate-level runs sign-off fills the memories and the bench's uninitialised
 variables at random. The bench initialises all of its own state and judges no
 output before reset.

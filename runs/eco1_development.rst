@@ -182,6 +182,46 @@ Bench and lock
 16 items passed on the patched copy (12 runs, +test=clip included).
 ``signoff run --only lock`` of the ECO configuration: 2 of 2 items passed.
 
+Finish, views and sign-off of eco1-dev
+--------------------------------------
+
+The finish of eco1-dev (final report and GDS, from its routed and filled
+database) was run to its end with ``make eco1-build NUM_CORES=4`` at
+e12f730, and its views were written. A clean ``make signoff RECORD=1`` at
+e12f730 ran beside it and was stopped in its detailed route once the
+sign-off below had shown a fault in the ECO scripts that it would have
+repeated. The LEF abstract came out the same file as release
+1.1's (md5 ba7bf1c8e91af97b8ba5b3388ed9f999). Our own checks on its
+database passed: floorplan, scan flush (8 chains, 8,667 scan flops), the
+four-state reset check on its netlist and SRAM clock earliness (least
+0.682 ns at fast, u_lq0.u_sram/u_ram).
+
+``make eco1-signoff-run SIGNOFF_JOBS=6`` (without --record) on it:
+
+::
+
+  SIGNOFF FAIL baldachin_sfb_eco1 (not signed off): 30 passed; failed: clocks, record; not applicable: rebuilt, levels
+  FAIL  clocks       11 of 13 items passed
+          fail slew/func/typ_1p20V_25C: 165.25 ps (at most 150), u_regport.clip_bits[8]$_DFF_PN0_/CLK; 2 of 8667 pins over
+          fail slew/shift/typ_1p20V_25C: 165.25 ps (at most 150), u_regport.clip_bits[8]$_DFF_PN0_/CLK; 2 of 8667 pins over
+
+Every other check passed, DRC (3 of 3, 4,286 s), LVS (11 of 11), equiv
+(6 of 6), gatesim (24 of 24, +test=clip included), frozen (7 of 7) and
+goals (5 of 5) among them. The record check failed because runs/signoff.csv
+had no row of the ECO configuration yet; a run with --record writes them.
+Sign-off's figures: func setup +0.189 ns slow, +1.670 fast; hold +0.076 /
++0.020 ns; port skew 0.853 ns; power 139.74 mW; utilisation 52.55%; cells
+added 485, removed 46, resized 12, moved 0, nets rerouted 1,315.
+
+The two pins over were clip_bits[8] and clip_slot[7]. Both had joined
+delaynet_41_core_clk, a net of the core_clk delay line that feeds two clock
+gates, with its driver at (1522.6, 347.8) and the flops placed at (773.8,
+189.0) and (1033.9, 192.8). The leaf choice took the middle of a net's
+sinks, and counted new flops that were not placed yet at the origin, so
+each new flop on that net pulled its middle towards the core's corner and
+the next flop followed it. a7acaa2 counts new flops at their targets and
+takes no net that feeds clock gates as a leaf.
+
 Not run
 -------
 

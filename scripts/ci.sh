@@ -68,6 +68,7 @@ fi
 
 # ECO 1: lock, design and bench on the patched copy
 step eco1-bench make eco1-bench
+step eco1-formal make eco1-formal
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
