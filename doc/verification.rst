@@ -218,6 +218,21 @@ In gate-level runs sign-off fills the memories and the bench's uninitialised
 variables at random. The bench initialises all of its own state and judges no
 output before reset.
 
+With every register of the RTL started at random (Verilator,
+``--x-initial unique`` and ``+verilator+rand+reset+2``), ``+test=workload``
+passed at four seeds of twelve and failed at the others, while the all-zero
+start passed. The cause is the bench, not a register without reset. The
+bench holds core_rst_n low from time 0, so the pin never falls, and the
+first stage of the reset synchroniser is cleared only on that edge in
+simulation. Where its second stage starts at 1, the RTL assertions check
+random state at the first clock edge. Where it starts at 0, the synchronised
+reset never falls, so registers behind a clock gate that stays closed during
+reset keep their random values (the slot enable and width fields, and the
+filter's child samples). Forcing those two groups to 0 at time 0 made the
+failing seeds pass. In silicon the asynchronous clear acts on the level and
+clears them. The bench still starts with reset low and does not model that
+start, so a reset-state fault hidden by it would not be seen in these runs.
+
 MBIST failure
 -------------
 
