@@ -142,6 +142,15 @@ eco1-views-compare: $(foreach corner,slow typ fast,$(ECO1_VIEWS_DIR)/work/compar
 	python3 scripts/views_compare.py $(ECO1_VIEWS_DIR) $(VIEWS_NAME) > build/eco1/views_compare.txt; \
 	  status=$$?; cat build/eco1/views_compare.txt; exit $$status
 
+# PICTURE OF THE CHANGE
+# New flops red, cone cells green, repair buffers orange, diodes grey, macros
+# blue; each new cell is drawn as a 12 um square.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_RESULTS)/6_final.odb eco/scripts/eco_cells.tcl scripts/eco_png.py
+	ECO_DB=$(ECO1_RESULTS)/6_final.odb ECO_START_LIST=build/eco1/start_cells.txt ECO_CELLS=build/eco1/cells.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit eco/scripts/eco_cells.tcl
+	ECO_CELLS=build/eco1/cells.tsv ECO_PNG=runs/eco1_cells.png klayout -zz -r scripts/eco_png.py
+
 # SIGN-OFF OF THE ECO
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(ECO1_SIGNOFF_OUT)

@@ -222,6 +222,70 @@ each new flop on that net pulled its middle towards the core's corner and
 the next flop followed it. a7acaa2 counts new flops at their targets and
 takes no net that feeds clock gates as a leaf.
 
+Run eco1-dev2: the ECO with the leaf fix
+----------------------------------------
+
+``make eco1`` at a7acaa2 on the same release database (md5
+c6ab3c4dd21194d6f20adabfc6d1bb03), eight threads, with nothing else heavy
+on the machine. The patch ran from 22:18 to 22:54, round 1 to 23:12,
+round 2 to 23:15, and the finish with GDS to 23:26.
+
+- The same 26 scan flops and 397 cone cells, and the same 46 gates and one
+  diode removed, so the committed except list is unchanged
+  (eco/scripts/frozen_except.py on the new report gives the same 72 names).
+- Every new flop is on a leaf that drives only register clock pins, at
+  most 8 loads, with sinks within 110.6 um of half perimeter (the widest is
+  read_clip_page on the read-select branch of the register file); none is
+  on a delay-line net. Chains after the patch: 1,080 to 1,085 flops.
+- Repair before routing added 46 buffers (3 for hold). Of 16 start cells
+  that it sized, 11 kept the new size in place and 5 got their own cell back.
+- 721 nets routed again: detailed routing from 3,626 violations to none in
+  13 minutes, then 25 antenna violations, repaired with 46 diodes and a
+  jumper, and routed again clean.
+
+=================  ===============  ===============  ==============  ==============
+extraction         setup slow       hold slow        setup fast      hold fast
+=================  ===============  ===============  ==============  ==============
+round 1, func      +0.149           +0.065           +1.660          +0.039
+round 1, shift     +18.384          +0.065           +21.621         +0.039
+round 2, func      +0.169           +0.066           +1.661          +0.039
+round 2, shift     +18.385          +0.066           +21.622         +0.039
+=================  ===============  ===============  ==============  ==============
+
+Round 1 found two pins over their limits and eight setup endpoints within
+its margin, repaired them and routed 20 nets again; round 2 found nothing
+over. The release's fill came back except 821 cells that gave way to new
+ones. These are the flow's figures on its own extraction.
+
+The views were written from the ECO database. The LEF abstract is the same
+file as release 1.1's (md5 ba7bf1c8e91af97b8ba5b3388ed9f999). ``make
+eco1-views-compare`` put the ECO's Liberty models beside the ECO block's
+timing under the models' conditions, within 1.2 ps everywhere:
+
+===============  ===============  ===============  ===============  ===============
+port             quantity         slow, lib / STA  typ, lib / STA   fast, lib / STA
+===============  ===============  ===============  ===============  ===============
+sw_valid         setup            -2.258 / -2.258  -1.456 / -1.456  -1.032 / -1.032
+sw_valid         hold             2.367 / 2.367    1.519 / 1.519    1.076 / 1.076
+sw_credit_valid  clock_to_output  4.319 / 4.320    2.700 / 2.701    1.827 / 1.828
+fmt_valid        clock_to_output  4.372 / 4.373    2.729 / 2.729    1.847 / 1.848
+reg_addr[0]      setup            -0.077 / -0.077  -0.067 / -0.067  -0.052 / -0.052
+reg_addr[0]      hold             0.207 / 0.207    0.147 / 0.147    0.089 / 0.089
+reg_rdata[0]     clock_to_output  1.678 / 1.678    1.061 / 1.062    0.704 / 0.704
+===============  ===============  ===============  ===============  ===============
+
+The same comparison on release 1.1's views (run release-dbd3f63) gave
+sw_valid setup -2.164 and hold 2.272 ns at slow, sw_credit_valid 4.302,
+fmt_valid 4.327 and reg_rdata[0] 1.676 ns, so the ECO moves fmt_valid 45 ps
+later (its flop gained the level-3 decode as a load), sw_credit_valid 17 ps
+later, and the sw_valid window 94 ps (setup) and 95 ps (hold) later,
+because the repair sized up the input buffer of sw_valid in place
+(input2098, sg13g2_buf_1 to sg13g2_buf_4). The register port is within 2 ps.
+
+Own checks on the ECO database: floorplan pass; scan flush pass (8 chains,
+8,667 scan flops); four-state reset on the ECO netlist pass; SRAM clock
+earliness pass (least 0.679 ns at fast, u_lq0.u_sram/u_ram).
+
 Not run
 -------
 
