@@ -280,8 +280,11 @@ configuration, where 2 of 2 items passed.
        sample does. The detection cones end at existing registers.
      - * ``+test=clip`` (each slot through its gain, each level, a sample
          exactly at full scale and one just below)
-       * the ECO run record: cells added, and the paths through the new
-         cells
+       * ``make eco1-formal``: set, clear and set over a same-cycle clear
+         of every CLIP bit, proved
+       * run eco1-dev2 (runs/eco1_development.rst): 397 cone cells against
+         the 1,300 to 1,800 adder cells, and the new flag paths as the
+         ECO's worst func paths with positive slack
    * - EC-2
      - The new read select for 0x09 leaves gates of the old read select
        without loads. Removing them, as the plan says, fails the [frozen]
@@ -290,7 +293,8 @@ configuration, where 2 of 2 items passed.
      - The removed gates are listed under ``except`` in the [frozen] table
        with that reason, and the ECO's own goals bound cells removed as well
        as cells added.
-     - the frozen check and goals of signoff/baldachin_sfb_eco1.toml
+     - the frozen check and goals of signoff/baldachin_sfb_eco1.toml, run
+       on the ECO database of run eco1-dev2 (7 of 7 and 5 of 5)
    * - EC-3
      - The lock check was expected to fail the ECO configuration, because no
        locked limits file of its name is included. Checked with
@@ -301,4 +305,5 @@ configuration, where 2 of 2 items passed.
      - signoff/baldachin_sfb_eco1.limits.toml is locked as an unchanged copy
        of the release limits, and the ECO configuration includes it. The
        ECO's own goals stay in the project's configuration.
-     - the lock check of the ECO configuration
+     - the lock check of the ECO configuration (2 of 2 in the sign-off of
+       run eco1-dev2, and in CI)

@@ -325,7 +325,26 @@ full-scale word out of the combiner of level 1, 2 and 3. Software can use it
 to set each slot's gain: a slot whose bit keeps setting has too much gain,
 and a level bit alone shows the node sum saturating. In release 1.1, 0x09
 reads 0. The ECO keeps the ports, pins and outline of release 1.1, and
-:doc:`eco` gives the comparison of its views with the release's.
+its LEF abstract is the same file. Its timing at the ports moves a little,
+because the ECO's repair sized up the input buffer of sw_valid in place and
+fmt_valid's flop gained the level-3 clip decode as a load. From the Liberty
+models of run eco1-dev2 against those of release 1.1 (run
+release-dbd3f63), at the slow corner with outputs at 20 fF:
+
+================  =================  ============  ============
+port              quantity           release 1.1   ECO 1
+================  =================  ============  ============
+sw_valid          setup to core_clk  -2.164 ns     -2.258 ns
+sw_valid          hold to core_clk   2.272 ns      2.367 ns
+sw_credit_valid   clock to output    4.302 ns      4.319 ns
+fmt_valid         clock to output    4.327 ns      4.372 ns
+reg_addr[0]       setup to cfg_clk   -0.077 ns     -0.077 ns
+reg_rdata[0]      clock to output    1.676 ns      1.678 ns
+================  =================  ============  ============
+
+The sw_valid window is about 95 ps later, which the level above must
+allow for in its hold budget at that port. These are development figures;
+the release 1.2 views come from its own run (runs/eco1_development.rst).
 
 MBIST
 -----

@@ -9,7 +9,8 @@ Function-only runs (bench, gate-level, coverage, mutants) have records of
 their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
 figures of run full-1e5e382, written by ``make signoff RECORD=1``, against
 which later sign-off runs are compared. They are the same as those of run
-full-5650bbd.
+full-5650bbd. Its rows of baldachin_sfb_eco1 come from the sign-off of run
+eco1-dev2.
 
 The shift-mode clock tap, shift-mode hold and clock pin slew have records
 of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
@@ -217,12 +218,26 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
    * - eco1-dev
      - cccbf5b, ECO 1 on the final database of release-dbd3f63
      - patch and two ECO rounds; round 1 extraction -0.148 on new paths only,
-       round 2 extraction nothing over
+       round 2 extraction nothing over; its sign-off (e12f730) 30 passed,
+       failed clocks (two new flops on a clock-gate trunk, 165 ps pin slew)
+       and record
      - +0.189
      - 0
      - func +0.076 / +0.020; shift +0.076 / +0.020
      - 0
-     - not run
+     - 0
      - not read
      - 49,321 start cells; 423 copied in, 55 repair buffers, 47 removed
+     - :doc:`eco1_development`
+   * - eco1-dev2
+     - a7acaa2, ECO 1 with the leaf fix on the same database
+     - patch and two ECO rounds; round 2 extraction nothing over; its
+       sign-off (4f87397) SIGNOFF PASS, every own check passes
+     - +0.169
+     - 0
+     - func +0.066 / +0.039; shift +0.066 / +0.039
+     - 0
+     - 0
+     - 0.993
+     - 49,828; 423 copied in, 50 repair buffers, 46 diodes, 47 removed
      - :doc:`eco1_development`

@@ -286,11 +286,118 @@ Own checks on the ECO database: floorplan pass; scan flush pass (8 chains,
 8,667 scan flops); four-state reset on the ECO netlist pass; SRAM clock
 earliness pass (least 0.679 ns at fast, u_lq0.u_sram/u_ram).
 
+Sign-off of eco1-dev2
+---------------------
+
+``make eco1-signoff-run RECORD=1`` at 4f87397 on the database of run
+eco1-dev2, eight jobs, with a CI trial on other cores for part of the time
+(DRC 4,131 s):
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  drc          3 of 3 items passed, 4131 s
+  PASS  lvs          11 of 11 items passed
+  PASS  goals        5 of 5 items passed
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS baldachin_sfb_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The tool's frozen figures: cells added 473, removed 46, resized 11, moved
+0, nets rerouted 1,169 (goals: added at most 846, removed at most 78, moved
+0). The rows of baldachin_sfb_eco1 in runs/signoff.csv come from this run.
+Our grid check on its sign-off folder passed as well (``make
+check-power-grid`` with the ECO's database and run).
+
+Against release 1.1, from ``scripts/compare_runs.py`` on the sign-off
+folders and grid checks of runs release-dbd3f63 and eco1-dev2 (the table is
+its output):
+
+===========================  =============================  ==================  ========
+figure                       release 1.1 (release-dbd3f63)  ECO 1 (eco1-dev2)   change
+===========================  =============================  ==================  ========
+func setup, slow             +0.454 ns                      +0.169 ns           -0.285
+func hold, slow              +0.069 ns                      +0.066 ns           -0.003
+func setup, typ              +1.224 ns                      +1.263 ns           +0.039
+func hold, typ               +0.045 ns                      +0.046 ns           +0.001
+func setup, fast             +1.656 ns                      +1.669 ns           +0.013
+func hold, fast              +0.039 ns                      +0.039 ns           +0.000
+shift setup, slow            +18.421 ns                     +18.389 ns          -0.032
+shift hold, slow             +0.069 ns                      +0.066 ns           -0.003
+shift setup, typ             +20.464 ns                     +20.446 ns          -0.019
+shift hold, typ              +0.045 ns                      +0.046 ns           +0.001
+shift setup, fast            +21.640 ns                     +21.630 ns          -0.010
+shift hold, fast             +0.039 ns                      +0.039 ns           +0.000
+port skew                    0.858 ns                       0.857 ns            -0.001
+clock pin slew               110.5 ps                       105.2 ps            -5.3
+utilization                  52.36 %                        52.54 %             +0.17
+power at the workload        138.87 mW                      139.62 mW           +0.75
+wire on Metal1               0.0 um                         0.0 um              +0.0
+wire on Metal2               493138.3 um                    511151.0 um         +18012.7
+wire on Metal3               1170445.5 um                   1221008.6 um        +50563.1
+wire on Metal4               456536.5 um                    459928.4 um         +3392.0
+wire on Metal5               600426.6 um                    593856.9 um         -6569.7
+wire on TopMetal1            0.0 um                         0.0 um              +0.0
+wire on TopMetal2            0.0 um                         0.0 um              +0.0
+vias                         379734                         384486              +4752
+IR drop 1.25x, slow VDD      4.96 mV                        4.98 mV             +0.02
+IR drop 1.25x, slow VSS      4.91 mV                        4.94 mV             +0.03
+current density 1.25x, slow  65.2% (Metal5 VDD)             65.8% (Metal5 VDD)  +0.6
+IR drop 1.25x, fast VDD      6.03 mV                        6.06 mV             +0.03
+IR drop 1.25x, fast VSS      5.99 mV                        6.02 mV             +0.03
+current density 1.25x, fast  78.8% (Metal5 VDD)             79.4% (Metal5 VDD)  +0.6
+===========================  =============================  ==================  ========
+
+Current density is the worst layer's share of 70% of its LEF limit.
+
+Five func paths with least setup slack at the slow corner, release 1.1 (release-dbd3f63):
+
+==========  ========  ==========================================  ==================================
+slack (ns)  group     from                                        to
+==========  ========  ==========================================  ==================================
++0.4543     core_clk  sw_valid                                    u_ingress.link_valid$_DFF_PN0_
++0.5339     core_clk  u_ingress.g_slot[2].enable_field$_DFF_PN0_  u_ingress.occupancy[4]$_DFFE_PN0P_
++0.6118     core_clk  sw_slot[1]                                  u_ingress.link_slot[1]$_DFF_PN0_
++0.6153     core_clk  sw_slot[0]                                  u_ingress.link_slot[0]$_DFF_PN0_
++0.6281     core_clk  u_sequencer.p3_loaded[2]$_DFF_PN0_          u_sequencer.p4_read[2]$_DFF_PN0_
+==========  ========  ==========================================  ==================================
+
+Five func paths with least setup slack at the slow corner, ECO 1 (eco1-dev2):
+
+==========  ========  ==================================  ================================
+slack (ns)  group     from                                to
+==========  ========  ==================================  ================================
++0.1693     core_clk  u_ingress.slot2[1]$_DFF_PN0_        u_ingress.held[54]$_DFF_PN0_
++0.1992     core_clk  u_ingress.slot2[1]$_DFF_PN0_        u_ingress.held[53]$_DFF_PN0_
++0.3585     core_clk  u_ingress.lq_wr_data[24]$_DFF_PN0_  u_ingress.clip_slot[6]$_DFF_PN0_
++0.3849     core_clk  u_ingress.slot2[1]$_DFF_PN0_        u_ingress.held[52]$_DFF_PN0_
++0.4154     core_clk  u_ingress.lq_wr_data[24]$_DFF_PN0_  u_ingress.clip_slot[4]$_DFF_PN0_
+==========  ========  ==================================  ================================
+
+Only signal wiring on Metal2 to Metal5 changed: no wire was added on
+Metal1, TopMetal1 or TopMetal2. Fill returned on the layers it had.
+
+The worst paths of the ECO are not its new ones. u_ingress.slot2[1], a
+start flop, drives 96 fF and comes out at 0.61 ns of slew, because the
+ECO's repair took it from sg13g2_sdfrbpq_2 down to sg13g2_sdfrbpq_1 and
+eco_guard.tcl kept every resize that fits in place. Its paths to
+held[52..54] are now the worst three at +0.169 to +0.385 ns, against more
+than +0.63 ns in the release. The new flag paths follow at +0.359 ns. The
+repair also took lq_wr_data[9..13] down a size. The fix, which returns a
+start cell that the repair made smaller to its own cell, is in the working
+copy and was not signed off (next section).
+
 Not run
 -------
 
-The finish of the ECO database (fill, final report and GDS) to its end, the views of the ECO and the LEF comparison, the
-sign-off of the ECO configuration beyond lock, design and bench
-(gate-level runs, equivalence, timing, DRC, LVS, power and IR included;
-frozen and goals ran on the patch before its rounds only), and the own
-checks on the ECO database.
+No uninterrupted ``make signoff`` from a clean checkout has run with the
+ECO, so release 1.2 is not cut. The ECO of runs eco1-dev and eco1-dev2 was
+built on the database of run release-dbd3f63 in a build folder that also
+held development trials, not by the release's own make. The ECO's
+sign-off ran on its own, not beside the release's. The scan flush and the
+four-state reset check were run on the ECO database, the chains' order was
+not traced by any other means, and no ATPG was run.

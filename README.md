@@ -99,7 +99,7 @@ check's typical corner is still sign-off's linked model; and the ECO
 spends a round on SRAM inputs that are inside the slew limit but within
 its margin.
 
-## Release 1.2 (ECO 1, in progress)
+## Release 1.2 (ECO 1, not cut yet)
 
 ECO 1 adds the W1C register CLIP at 0x09, which records full-scale words
 per slot at ingress and per level out of the combiners (doc/eco.rst,
@@ -111,22 +111,54 @@ a copy under build/, and the ECO stage (`make eco1`) patches the release's
 and runs the sign-off command on signoff/baldachin_sfb.toml and on
 signoff/baldachin_sfb_eco1.toml, with every own check on both.
 
-Release 1.2 is **not signed off yet**, and release 1.1 stays the signed-off
-hand-off. What has run so far is in runs/eco1_development.rst (run
-eco1-dev at cccbf5b): the patch on the final database of release 1.1
-copies in 26 scan flops and 397 cone cells, removes 47 cells, keeps every
-start cell in place and the chains at 1,080 to 1,084 flops, and routes
-755 nets to no DRC violation. Its first extraction showed setup misses of
-up to -0.148 ns at slow on five of the new flag flops and three pins over
-their fanout limit, and no start path among the eight worst. One ECO round
-repaired them, and the second extraction showed nothing over (func setup
-+0.189 ns slow, hold +0.076 / +0.020 ns; the flow's figures, not
-sign-off's). The frozen check passed on the patched database with the
-committed except list. The ECO's finish, views, sign-off and the own
-checks on its database have not run to the end. No uninterrupted
-`make signoff` with the ECO has been run. The bench of ECO 1 passes on the
-patched copy, CI included, with one listed miss: a clear that wins over a
-set in the same cycle is not caught (doc/verification.rst).
+Release 1.2 is **not cut yet**, and release 1.1 stays the signed-off
+hand-off. A release is cut only from one uninterrupted `make signoff` from
+a clean checkout, which has not run with the ECO (about five hours on this
+machine). What has run is in runs/eco1_development.rst:
+
+- Run eco1-dev2 (`make eco1` at a7acaa2 on the final database of release
+  1.1, md5 c6ab3c4dd21194d6f20adabfc6d1bb03) and its sign-off
+  (`make eco1-signoff-run RECORD=1` at 4f87397) gave **SIGNOFF PASS** for
+  signoff/baldachin_sfb_eco1.toml: 31 checks passed, DRC 3 of 3, LVS 11 of
+  11, equiv 6 of 6, gatesim 24 of 24 with +test=clip, frozen 7 of 7 (cells
+  added 473, removed 46, resized 11, moved 0, nets rerouted 1,169) and the
+  project's goals on the change 5 of 5.
+- Every own check passed on its database: floorplan, scan flush (8 chains,
+  8,667 scan flops, 1,080 to 1,085 a chain), the four-state reset check on
+  its netlist, the power grid at 1.25 times peak (Metal5 79.4% of the 70%
+  bar and 6.06 mV at fast) and SRAM clock earliness (least 0.679 ns at
+  fast). Its LEF abstract is the same file as release 1.1's, and its
+  Liberty models agree with its own timing within 1.2 ps for one port of
+  each interface.
+- The first ECO run (eco1-dev) failed sign-off's clock pin slew on two new
+  flops (165 ps against 150 at typical). The leaf choice had counted
+  unplaced new flops at the origin and took a clock-gate trunk as a leaf.
+  a7acaa2 fixed both.
+- The CLIP sticky bits are proved on the patched RTL (`make eco1-formal`,
+  in CI), which closes the bench's listed miss of a clear that wins over a
+  set in the same cycle (doc/verification.rst).
+
+ECO 1 against release 1.1, from the sign-off runs eco1-dev2 and
+release-dbd3f63 and our grid check on each:
+
+| figure | release 1.1 | ECO 1 (eco1-dev2) |
+|---|---|---|
+| setup, func, slow / typ / fast | +0.454 / +1.224 / +1.656 ns | +0.169 / +1.263 / +1.669 ns |
+| hold, func, slow / typ / fast | +0.069 / +0.045 / +0.039 ns | +0.066 / +0.046 / +0.039 ns |
+| setup, shift, slow | +18.421 ns | +18.389 ns |
+| hold, shift, slow / typ / fast | +0.069 / +0.045 / +0.039 ns | +0.066 / +0.046 / +0.039 ns |
+| clock port skew | 0.858 ns | 0.857 ns |
+| clock pin slew, typical | 110.5 ps | 105.2 ps |
+| static IR drop at 1.25 x peak, fast | 6.03 mV | 6.06 mV |
+| strap current at 1.25 x peak, fast | Metal5 78.8% of the bar | Metal5 79.4% |
+| utilisation | 52.36% | 52.54% |
+| power at the workload, typical | 138.87 mW | 139.62 mW |
+
+The worst func paths of the ECO are release paths: its repair took the
+start flop u_ingress.slot2[1] down a size, and its paths lost about 0.46 ns
+(runs/eco1_development.rst). Returning a start cell that the repair made
+smaller to its own cell is the next change to the ECO stage; it was tried
+at the flow level only (run eco1-dev3 in that record).
 
 ## Tools
 
@@ -143,7 +175,7 @@ This is what CI runs (`.ci/run`): the lock, design and bench checks of the
 sign-off with mutants and coverage, the flow through placement, the early sign-off on the
 placed database, the floorplan and scan target check, the project's own
 check scripts with their bad-input cases, and the lock, design and bench
-checks of ECO 1 on the patched copy.
+checks of ECO 1 on the patched copy with the proof of its CLIP bits.
 
 ## Hand-off
 
@@ -176,6 +208,7 @@ doc/integration.rst is the integration guide that goes with them.
 | doc/ | specification, interface, constraints, floorplan, verification, review |
 | runs/ | run table and run records |
 | tests/cases/ | inputs the project writes for its tests |
+| tests/formal/ | the proof of the CLIP sticky bits |
 | eco/ | ECO 1: RTL and bench patches, the list of changed registers, the ECO stage's scripts |
 
 ## Main targets
@@ -189,6 +222,10 @@ doc/integration.rst is the integration guide that goes with them.
 | `make check-floorplan` | floorplan, pin, tap and scan targets |
 | `make eco1-bench` | lock, design and bench checks of ECO 1 on the patched copy |
 | `make eco1` | ECO 1 on the release's routed database, to the variant's GDS |
+| `make eco1-build` | `make eco1` and the ECO's views, with the LEF comparison against release 1.1 |
+| `make eco1-formal` | proof of the CLIP sticky bits on the patched RTL, and its bad case |
+| `make eco1-views-compare` | the ECO's Liberty models against the ECO block's own timing, one port of each interface |
+| `make eco1-picture` | runs/eco1_cells.png, the ECO's new cells over the macros |
 | `make signoff` | the whole flow to GDS with its ECO rounds, ECO 1 and both sets of views, the sign-off of release 1.1 and of ECO 1, own checks on both databases (RECORD=1 writes runs/signoff.csv) |
 
 The design is hardened flat, so flat timing across a hierarchy does not
