@@ -69,12 +69,12 @@ $(ECO1_WORK)/cones.tcl: $(ECO1_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v 
 	  --liberty $(ECO1_LIBS) --known-nets $(ECO1_WORK)/release_nets.txt \
 	  --release $(FLOW_RESULTS)/1_2_yosys.v --out $@ | tee $(ECO1_WORK)/prediction.txt
 
-$(ECO1_RESULTS)/5_eco1_patch.odb: $(ECO1_WORK)/cones.tcl eco/scripts/eco_patch.tcl $(FLOW_RESULTS)/6_final.odb
+$(ECO1_RESULTS)/5_eco1_patch.odb: $(ECO1_WORK)/cones.tcl eco/scripts/eco_patch.tcl eco/scripts/eco_guard.tcl $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_release.sdc
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=5_eco1_patch
 
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_eco1_patch.odb eco/scripts/eco_round.tcl
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_eco1_patch.odb eco/scripts/eco_round.tcl eco/scripts/eco_guard.tcl
 	rm -rf $(ECO1_WORK)/spef $(ECO1_RESULTS)/5_eco1_round_* $(ECO1_RESULTS)/5_route.odb
 	for round in $$(seq $$(($(ECO1_ROUNDS) + 1))); do \
 	  ECO_ROUND=$$round $(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_round.tcl RUN_LOG_NAME_STEM=5_eco1_round_$$round || exit 1; \

@@ -381,15 +381,26 @@ slack (ns)  group     from                                to
 Only signal wiring on Metal2 to Metal5 changed: no wire was added on
 Metal1, TopMetal1 or TopMetal2. Fill returned on the layers it had.
 
-The worst paths of the ECO are not its new ones. u_ingress.slot2[1], a
-start flop, drives 96 fF and comes out at 0.61 ns of slew, because the
-ECO's repair took it from sg13g2_sdfrbpq_2 down to sg13g2_sdfrbpq_1 and
-eco_guard.tcl kept every resize that fits in place. Its paths to
-held[52..54] are now the worst three at +0.169 to +0.385 ns, against more
-than +0.63 ns in the release. The new flag paths follow at +0.359 ns. The
-repair also took lq_wr_data[9..13] down a size. The fix, which returns a
-start cell that the repair made smaller to its own cell, is in the working
-copy and was not signed off (next section).
+The worst paths of the ECO are not its new ones. The new flop
+u_ingress.lq_wr_slot[1] takes its D from the start flop u_ingress.slot2[1]
+at (209.3, 415.8), but sits at (565.0, 574.6), among the sinks of the one
+leaf of its gated clock that the patched synthesis gives it (net13485,
+beside u_ingress.lq_wr_unit). About 520 um of new wire on slot2[1]'s Q net,
+which is driven by an sg13g2_sdfrbpq_1, brings its load to 96 fF and its
+slew to 0.61 ns, and its untouched paths to held[52..54] become the worst
+three at +0.169 to +0.385 ns, against more than +0.63 ns in the release.
+The new flag paths follow at +0.359 ns. The repair sized slot2[1] up, but
+the larger flop did not fit in place and got its own cell back (one of the
+five restored in the patch report). A flop placed at the leaf trades a
+long data wire for a short clock wire; a buffer at slot2[1] for the new
+branch, or the flop placed nearer its data with a longer clock wire, would
+keep the start path as it was. Neither has been tried. All paths meet, and
+sign-off passed.
+
+A second run of the patch with a rule that returns start cells made smaller
+to their own cell (eco1-dev3) was stopped in its first detailed route: its
+patch report was the same as eco1-dev2's, since the repair had made no
+start cell smaller, and the rule was withdrawn.
 
 Not run
 -------

@@ -154,11 +154,12 @@ release-dbd3f63 and our grid check on each:
 | utilisation | 52.36% | 52.54% |
 | power at the workload, typical | 138.87 mW | 139.62 mW |
 
-The worst func paths of the ECO are release paths: its repair took the
-start flop u_ingress.slot2[1] down a size, and its paths lost about 0.46 ns
-(runs/eco1_development.rst). Returning a start cell that the repair made
-smaller to its own cell is the next change to the ECO stage; it was tried
-at the flow level only (run eco1-dev3 in that record).
+The worst func paths of the ECO are release paths from the start flop
+u_ingress.slot2[1], which lost at least 0.46 ns: the new flop lq_wr_slot[1]
+takes its data and sits 520 um away on its gated clock leaf, so the flop's
+net gained that wire (runs/eco1_development.rst). Every path meets timing.
+Isolating the new branch with a buffer would keep the start paths as they
+were and has not been tried.
 
 ## Tools
 
