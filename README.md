@@ -138,6 +138,12 @@ machine). What has run is in runs/eco1_development.rst:
   in CI), which closes the bench's listed miss of a clear that wins over a
   set in the same cycle (doc/verification.rst).
 
+![New cells of ECO 1](runs/eco1_cells.png)
+
+The new cells of run eco1-dev2 over the macros (`make eco1-picture`): 26
+flops red, 397 cone cells green, 50 repair buffers orange and 46 antenna
+diodes grey, each drawn as a 12 um square.
+
 ECO 1 against release 1.1, from the sign-off runs eco1-dev2 and
 release-dbd3f63 and our grid check on each:
 
