@@ -135,8 +135,9 @@ machine). What has run is in runs/eco1_development.rst:
   unplaced new flops at the origin and took a clock-gate trunk as a leaf.
   a7acaa2 fixed both.
 - The CLIP sticky bits are proved on the patched RTL (`make eco1-formal`,
-  in CI), which closes the bench's listed miss of a clear that wins over a
-  set in the same cycle (doc/verification.rst).
+  in CI). The proof covers what the bench cannot see from the ports, a
+  clear that wins over a set in the same cycle, which stays listed as a
+  bench miss (doc/verification.rst).
 
 ![New cells of ECO 1](runs/eco1_cells.png)
 
