@@ -68,7 +68,8 @@
       "+test=mbist",
       "+test=credit",
       "+test=review",
-      "+test=model"
+      "+test=model",
+      "+test=clip"
     ]
   },
   "spec": "doc/architecture.rst",

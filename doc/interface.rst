@@ -62,8 +62,9 @@ The link is sampled on the rising edge of core_clk.
   or granted (a slot was enabled, or sw_ready rose). A returned credit leaves
   within 4 cycles of the leaf read. Credits are sent only while the run bit
   is set, except returns of reads already made.
-- Enabling slot s of width w grants it 128·w credits, sent in cycles with no
-  returned credit. So does sw_ready rising for every enabled slot.
+- Enabling slot s of width w grants it 127·w + 1 credits, sent in cycles
+  with no returned credit (:doc:`architecture`, Credits, gives the reason for
+  the w - 1 short of 128·w). So does sw_ready rising for every enabled slot.
 - The switch must zero a stopped slot's pool before software changes that
   slot's units or enables it again.
 
@@ -143,16 +144,25 @@ case                                    outcome
 ======================================  =====================================
 SCHED_DATA write while a swap is        refused, ERROR.sched_refused set,
 pending or MBIST is busy                table unchanged
-swap request while run is 0             takes effect in the next cycle
+SCHED_DATA write of a level-2 word      refused, ERROR.sched_refused set,
+with a lag of 60 to 63                  table and SCHED_PTR unchanged
+swap request while run is 0             takes effect in the next cycle, or
+                                        after the round that level 1 is
+                                        finishing, if the run bit was
+                                        cleared during it
 swap request while run is 1             takes effect at the next cycle with
                                         t mod FRAME_LEN = 0
 MBIST start while run is 1 or MBIST     refused, ERROR.ctrl_refused set
 is busy
 run set while MBIST is busy             run stays 0, ERROR.ctrl_refused set
 FRAME write while run is 1              refused, ERROR.ctrl_refused set
-SLOT_CFG write to a slot whose units    takes effect at once for ingress and
-are not drained                         credits; each unit's owner follows
-                                        only once the unit is drained
+SLOT_CFG write that enables a slot, or  refused unless every unit of the
+changes the width or base of an         slot before and after the write is
+enabled slot                            drained, ERROR.ctrl_refused set,
+                                        SLOT_CFG unchanged
+SLOT_CFG write that disables a slot or  takes effect at once; each unit's
+changes only its gain                   owner follows only once the unit is
+                                        drained
 sample without a credit                 dropped, ERROR.no_credit set
 sample for a full leaf queue            dropped, ERROR.leaf_full set
 sample while sw_ready is low            ignored
@@ -170,8 +180,8 @@ Resets
 
 Each domain can be reset alone.
 
-- While core logic is in reset, sw_ready, sw_credit_valid and fmt_valid are
-  low and a register request waits without an acknowledge. Core reset clears
+- While core logic is in reset, sw_ready, sw_credit_valid, fmt_valid and
+  reg_ack are low and a register request waits without an acknowledge. Core reset clears
   the register file, the run bit, credit counts, leaf pointers, filter state
   and the table select, and leaves every unit drained. Schedule contents are
   invalid after it.
@@ -192,6 +202,12 @@ before reg_ack                           then done again after reset on the
                                          acknowledged
 core reset after a read was done,        the read is done again after reset
 before reg_ack                           and returns the reset value
+core reset while reg_ack is high         reg_ack falls with the reset and
+                                         rises again after it if reg_req is
+                                         still high; the access is not done
+                                         again, so a write is lost with the
+                                         reset and reg_rdata keeps the value
+                                         read before it
 cfg reset after the core saw the         the core finishes the access with
 request                                  the held address and data; no
                                          acknowledge reaches the host

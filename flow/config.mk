@@ -153,9 +153,8 @@ export POST_CTS_TCL                = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Shift-mode hold is repaired once the tree stands, with more margin than
-# func, since shift setup has the 40 ns period to spare and the estimates
-# still have routing ahead of them.
+# Shift-mode hold is repaired once the tree stands, with the same 0.05 ns
+# margin as func hold.
 export MODE_HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE

@@ -80,7 +80,8 @@ def write(path, taps, frame_len, outputs, slots, tables, swap=None):
         previous = address
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
     saturated = int(np.count_nonzero(np.abs(expected) >= 32767))
-    print(f"{path}: {outputs} outputs, {len(slots)} streams, {saturated} saturated rails")
+    clip = model.clip_status(slots, tables, frame_len, outputs, taps, swaps)
+    print(f"{path}: {outputs} outputs, {len(slots)} streams, {saturated} saturated rails, CLIP 0x{clip:03x}")
 
 
 def main():
@@ -121,6 +122,8 @@ def main():
     slots = [slot(rng, 1, 0, 64, 0, 270), slot(rng, 1, 1, 64, 1, 270)]
     slots += [slot(rng, 1, unit, 64, 2, 60) for unit in range(2, 8)]
     slots += [slot(rng, 2, 2, 64, 150, 110), slot(rng, 4, 4, 64, 152, 108)]
+    slots[8].number = 2
+    slots[9].number = 3
     write(out / "model_swap.hex", taps, 16, 2048, slots, before, (16 * 70, after))
 
 

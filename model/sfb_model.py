@@ -9,6 +9,7 @@ from coefficients import COEF_FRAC, side_taps
 LEVELS = 3
 ROUND = 8
 LEVEL_OFFSET = 3  # rounds between a level and the one below it
+OUTPUT_OFFSET = 2 * LEVEL_OFFSET * ROUND  # cycle of the level-3 read of output 0
 SAMPLE_MAX = 32767
 SAMPLE_MIN = -32768
 
@@ -23,6 +24,7 @@ class Slot:
     start_round: int
     samples: list  # (i, q) pairs, 12-bit two's complement values
     gaps: list = field(default_factory=list)  # (read rounds before, zero rounds)
+    number: int = None  # slot number for CLIP; default its place in the list
 
 
 def bitrev(value, bits):
@@ -45,6 +47,10 @@ def saturate(value):
 
 def ingress(value, gain):
     return saturate((value * gain + 32) >> 6)
+
+
+def full_scale(value):
+    return any(int(rail) in (SAMPLE_MAX, SAMPLE_MIN) for rail in value)
 
 
 def unit_of(slot, index):
@@ -175,6 +181,19 @@ def leaf_streams(slots, rounds):
     return leaf
 
 
+def ingress_clip(slots):
+    """CLIP bits 7:0. Every sample that the switch delivered is written to its
+    leaf queue, so a slot's bit follows from its samples and gain alone."""
+    bits = 0
+    for index, slot in enumerate(slots):
+        number = index if slot.number is None else slot.number
+        for i, q in slot.samples:
+            if full_scale((ingress(i, slot.gain), ingress(q, slot.gain))):
+                bits |= 1 << number
+                break
+    return bits
+
+
 # ENGINE AND COMBINER
 
 class Engine:
@@ -232,7 +251,22 @@ def run(slots, tables, frame_len, outputs, taps, swaps=()):
     tables holds the three active tables at t = 0. swaps lists (t, tables)
     where a swap takes effect; t must be a multiple of frame_len.
     """
-    cycles = outputs + 2 * LEVEL_OFFSET * ROUND + ROUND
+    return tree(slots, tables, frame_len, outputs, taps, swaps)[0]
+
+
+def clip_status(slots, tables, frame_len, outputs, taps, swaps=()):
+    """CLIP after a run that ended with output outputs-1, with run as for run().
+
+    Node bit 7+L is set by a full-scale word that level L writes in a cycle up
+    to the level-3 read of that last output. Forwarded words count, since the
+    combiner writes them.
+    """
+    return ingress_clip(slots) | tree(slots, tables, frame_len, outputs, taps, swaps)[1]
+
+
+def tree(slots, tables, frame_len, outputs, taps, swaps=()):
+    """East-port samples and CLIP bits 10:8 of one run."""
+    cycles = outputs + OUTPUT_OFFSET + ROUND
     rounds = cycles // ROUND + 1
     leaf = leaf_streams(slots, rounds)
     schedule = sorted([(0, tables)] + list(swaps), key=lambda item: item[0])
@@ -246,6 +280,7 @@ def run(slots, tables, frame_len, outputs, taps, swaps=()):
     result = np.zeros((outputs, 2), dtype=np.int64)
     pending = [None] * LEVELS
     active = 0
+    node_clip = 0
 
     for t in range(cycles):
         while active + 1 < len(schedule) and schedule[active + 1][0] <= t:
@@ -288,11 +323,13 @@ def run(slots, tables, frame_len, outputs, taps, swaps=()):
                     value = tuple(int(v) for v in (lower if phase == 0 else upper)[0])
                 else:
                     value = combine(lower[1 + phase], upper[1 + phase], index)
+                if t < outputs + OUTPUT_OFFSET and full_scale(value):
+                    node_clip |= 1 << (8 + level)
                 if level + 1 < LEVELS:
                     inputs[level + 1][node, index] = value
                 elif index < outputs:
                     result[index] = value
-    return result
+    return result, node_clip
 
 
 def pack(i, q, bits=16):

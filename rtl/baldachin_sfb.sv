@@ -42,6 +42,7 @@ module baldachin_sfb (
   logic cfg_clock;
   logic core_reset_n;
   logic cfg_reset_n;
+  logic ack_reset_n;
 
   // In test_mode the cfg domain shifts on core_clk.
   sfb_clock_mux u_cfg_clk_mux (
@@ -63,6 +64,15 @@ module baldachin_sfb (
     .rst_pin_n (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n     (cfg_reset_n)
+  );
+
+  // The register port's acknowledge on cfg_clk is held in reset by either
+  // reset pin, so a core reset alone also clears it.
+  sfb_reset_sync u_ack_rst (
+    .clk       (cfg_clock),
+    .rst_pin_n (core_rst_n & cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (ack_reset_n)
   );
 
   // Scan chains are stitched in the layout.
@@ -99,12 +109,15 @@ module baldachin_sfb (
   logic [127:0] start_round;
   logic         err_no_credit;
   logic         err_leaf_full;
+  logic [7:0]   clip_slot;
+  logic [2:0]   clip_node;
 
   sfb_regport u_regport (
     .cfg_clk       (cfg_clock),
     .cfg_rst_n     (cfg_reset_n),
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .ack_rst_n     (ack_reset_n),
     .test_scan_en  (test_scan_en),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
@@ -139,7 +152,8 @@ module baldachin_sfb (
     .started       (started),
     .start_round   (start_round),
     .err_no_credit (err_no_credit),
-    .err_leaf_full (err_leaf_full)
+    .err_leaf_full (err_leaf_full),
+    .clip_set      ({clip_node, clip_slot})
   );
 
   // ===================================================================
@@ -398,6 +412,7 @@ module baldachin_sfb (
     .start_round     (start_round),
     .err_no_credit   (err_no_credit),
     .err_leaf_full   (err_leaf_full),
+    .clip_slot       (clip_slot),
     .hold_ready      (hold_ready),
     .clear_early     (clear_early),
     .l1_active       (l1_active),
@@ -757,6 +772,26 @@ module baldachin_sfb (
     end else begin
       fmt_i <= wr_data[95:80];
       fmt_q <= wr_data[79:64];
+    end
+  end
+
+  // ===================================================================
+  // NODE CLIP FLAGS
+  // ===================================================================
+
+  // Taken from each combiner's registered output and, at level 3, from the
+  // east output registers, so only words that leave the level set a flag.
+  function automatic logic full_scale(input logic [15:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      clip_node <= '0;
+    end else begin
+      clip_node[0] <= wr_valid[0] && (full_scale(wr_data[31:16]) || full_scale(wr_data[15:0]));
+      clip_node[1] <= wr_valid[1] && (full_scale(wr_data[63:48]) || full_scale(wr_data[47:32]));
+      clip_node[2] <= fmt_valid && (full_scale(fmt_i) || full_scale(fmt_q));
     end
   end
 

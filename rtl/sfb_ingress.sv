@@ -25,6 +25,7 @@ module sfb_ingress (
   output logic [127:0] start_round,
   output logic         err_no_credit,
   output logic         err_leaf_full,
+  output logic [7:0]   clip_slot,
 
   input  logic         hold_ready,
   input  logic         clear_early,
@@ -314,6 +315,7 @@ module sfb_ingress (
   // The write request leaves from flops, because the leaf macros lie across
   // the north band and the middle strip.
   logic request_clk;
+  logic [2:0] lq_wr_slot;
 
   sfb_clock_gate u_cg_request (
     .clk         (clk),
@@ -335,9 +337,11 @@ module sfb_ingress (
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       lq_wr_unit <= 1'b0;
+      lq_wr_slot <= '0;
       lq_wr_data <= '0;
     end else begin
       lq_wr_unit <= unit2[0];
+      lq_wr_slot <= slot2;
       lq_wr_data <= {scale(high2_i, low2_i), scale(high2_q, low2_q)};
     end
   end
@@ -349,6 +353,23 @@ module sfb_ingress (
     end else begin
       err_no_credit <= take2 && !credit_ok;
       err_leaf_full <= spend && full2;
+    end
+  end
+
+  // Clip flags come from the written word a cycle after the write, so no
+  // logic is added in front of the leaf write registers.
+  function automatic logic full_scale(input logic [15:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_slot <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        clip_slot[s] <= (|lq_wr_en) && (lq_wr_slot == 3'(s))
+                        && (full_scale(lq_wr_data[31:16]) || full_scale(lq_wr_data[15:0]));
+      end
     end
   end
 
@@ -687,7 +708,7 @@ module sfb_ingress (
   assign offer_slot = encode(offer);
 
   // No grant leaves in a cycle that reloads the grant counts, so a slot never
-  // gets more than its 128 credits a unit. A reload comes when sw_ready rises
+  // gets more than its grant. A reload comes when sw_ready rises
   // or the slot is enabled, so the link and the slot must both have been up
   // for a cycle.
   assign grant_send = !return_valid && run && sw_ready && link_ready
@@ -739,7 +760,12 @@ module sfb_ingress (
         if (!slot_enable[s]) begin
           grant_left[11*s +: 11] <= '0;
         end else if (enable_rise[s] || restart_all) begin
-          grant_left[11*s +: 11] <= 11'd128 << slot_width[2*s +: 2];
+          // A slot of width w is granted 127w + 1 credits, not 128w. Its
+          // units are read all in a round or none, in schedule order, while
+          // samples fill them in bitrev order, so credits returned early in
+          // a round can fund one sample more for a unit still to be read.
+          // With 127w + 1 no unit ever holds more than 128.
+          grant_left[11*s +: 11] <= (11'd127 << slot_width[2*s +: 2]) + 11'd1;
         end else if (grant_send && offer[s]) begin
           grant_left[11*s +: 11] <= grant_left[11*s +: 11] - 11'd1;
         end

@@ -4,6 +4,7 @@ module sfb_regport (
   input  logic         cfg_rst_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         ack_rst_n,        // either reset, released on cfg_clk
   input  logic         test_scan_en,
   input  logic         reg_req,
   input  logic         reg_we,
@@ -38,7 +39,8 @@ module sfb_regport (
   input  logic [7:0]   started,
   input  logic [127:0] start_round,
   input  logic         err_no_credit,
-  input  logic         err_leaf_full
+  input  logic         err_leaf_full,
+  input  logic [10:0]  clip_set
 );
 
   localparam logic [7:0] ADDR_CTRL       = 8'h00;
@@ -50,6 +52,7 @@ module sfb_regport (
   localparam logic [7:0] ADDR_SCHED_PTR  = 8'h06;
   localparam logic [7:0] ADDR_SCHED_DATA = 8'h07;
   localparam logic [7:0] ADDR_ROUND      = 8'h08;
+  localparam logic [7:0] ADDR_CLIP       = 8'h09;
   localparam logic [4:0] PAGE_SLOT_CFG   = 5'h02;   // 0x10 to 0x17
   localparam logic [4:0] PAGE_UNDERFLOW  = 5'h03;   // 0x18 to 0x1f
   localparam logic [4:0] PAGE_SLOT_START = 5'h04;   // 0x20 to 0x27
@@ -57,6 +60,7 @@ module sfb_regport (
   // CFG_CLK SIDE
 
   logic        req_level;
+  logic        served;
   logic        ack_synced;
   logic        request_load;
   logic        request_done;
@@ -66,14 +70,14 @@ module sfb_regport (
   logic        held_we;
   logic [26:0] held_wdata;       // bits 31:27 hold no field
 
-  assign request_load = reg_req & ~req_level & ~reg_ack & ~ack_synced;
+  assign request_load = reg_req & ~req_level & ~served & ~ack_synced;
   assign request_done = req_level & ack_synced;
 
-  // request level and acknowledge
+  // request level and handshake state
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       req_level <= 1'b0;
-      reg_ack <= 1'b0;
+      served <= 1'b0;
     end else begin
       if (request_load) begin
         req_level <= 1'b1;
@@ -81,10 +85,23 @@ module sfb_regport (
         req_level <= 1'b0;
       end
       if (request_done) begin
-        reg_ack <= 1'b1;
+        served <= 1'b1;
       end else if (!reg_req && !ack_synced) begin
-        reg_ack <= 1'b0;
+        served <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge and its synchroniser are also reset by the core reset,
+  // so an acknowledge of an access that the core reset undid never reaches
+  // the host, and the request level, which only the cfg reset clears, brings
+  // the access back after the reset. An access that was acknowledged before
+  // the reset is acknowledged again after it while reg_req is still high.
+  always_ff @(posedge cfg_clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= request_done || (served && (reg_req || ack_synced));
     end
   end
 
@@ -133,7 +150,7 @@ module sfb_regport (
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (ack_rst_n),
     .d     (ack_level),
     .q     (ack_synced)
   );
@@ -199,6 +216,7 @@ module sfb_regport (
   logic       start_refused;
   logic       frame_refused;
   logic       sched_refused;
+  logic       lag_refused;
   logic       frame_enable;
   logic       sched_enable;
   logic       frame_clk;
@@ -206,6 +224,9 @@ module sfb_regport (
   logic [3:0] error_bits;       // ERROR register, bit 0 sched_refused to bit 3 leaf_full
   logic [3:0] error_set;
   logic [3:0] error_clear;
+  logic       write_clip;
+  logic [10:0] clip_bits;       // CLIP register, slots 0 to 7, then levels 1 to 3
+  logic [10:0] clip_clear;
 
   // access decode
   assign write_access = access & we_copy;
@@ -215,9 +236,44 @@ module sfb_regport (
   assign write_frame = write_access && (addr_copy == ADDR_FRAME);
   assign write_sched_ptr = write_access && (addr_copy == ADDR_SCHED_PTR);
   assign write_sched_data = write_access && (addr_copy == ADDR_SCHED_DATA);
+  assign write_clip = write_access && (addr_copy == ADDR_CLIP);
+
+  // A SLOT_CFG write that enables a slot, or moves an enabled one, is taken
+  // only if every unit of the slot before and after the write is drained.
+  // Otherwise entries still queued there would return credits to the wrong
+  // slot, or come out behind the new samples in the wrong unit order. The
+  // drained flags come from ingress across the die, so they are registered
+  // here first.
+  function automatic logic [7:0] slot_units(input logic [1:0] width, input logic [2:0] base);
+    logic [7:0] units;
+    for (int u = 0; u < 8; u++) begin
+      units[u] = ((u[2:0] ^ base) & (3'b111 << width)) == 3'd0;
+    end
+    return units;
+  endfunction
+
+  logic [7:0] drained_q;
+  logic [7:0] slot_refused;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drained_q <= 8'hff;
+    end else begin
+      drained_q <= drained;
+    end
+  end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_decode
-    assign slot_write[slot] = write_access && (addr_copy == {PAGE_SLOT_CFG, 3'(slot)});
+    logic       slot_access;
+    logic       slot_moves;
+    logic [7:0] slot_span;
+
+    assign slot_access = write_access && (addr_copy == {PAGE_SLOT_CFG, 3'(slot)});
+    assign slot_moves = !slot_enable[slot] || (wdata_copy[5:1] != {slot_base[3*slot +: 3], slot_width[2*slot +: 2]});
+    assign slot_span = slot_units(wdata_copy[2:1], wdata_copy[5:3])
+                       | (slot_enable[slot] ? slot_units(slot_width[2*slot +: 2], slot_base[3*slot +: 3]) : 8'd0);
+    assign slot_refused[slot] = slot_access && wdata_copy[0] && slot_moves && ((slot_span & ~drained_q) != 8'd0);
+    assign slot_write[slot] = slot_access && !slot_refused[slot];
   end
 
   // refusals
@@ -227,7 +283,11 @@ module sfb_regport (
   assign run_next = write_ctrl ? (wdata_copy[0] & ~mbist_busy) : run;
   assign start_refused = write_ctrl & wdata_copy[2] & (run | run_next | mbist_busy);
   assign frame_refused = write_frame & run;
-  assign sched_refused = write_sched_data & (swap_pending | mbist_busy);
+  // An input of the level-2 queue holds 64 entries. With a lag of 60 or more,
+  // level 1 has already written index j + 64 over index j when level 2 comes
+  // to read it, so such a level-2 word is refused.
+  assign lag_refused = (sched_level == 2'd2) & (wdata_copy[10:7] == 4'b1111);
+  assign sched_refused = write_sched_data & (swap_pending | mbist_busy | lag_refused);
 
   // control and pulses
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -246,7 +306,7 @@ module sfb_regport (
 
   // error bits, write 1 to clear
   // A new error in the cycle of its clear is kept, so no event is lost.
-  assign error_set = {err_leaf_full, err_no_credit, run_refused | start_refused | frame_refused, sched_refused};
+  assign error_set = {err_leaf_full, err_no_credit, run_refused | start_refused | frame_refused | (|slot_refused), sched_refused};
   assign error_clear = write_error ? wdata_copy[3:0] : 4'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -254,6 +314,17 @@ module sfb_regport (
       error_bits <= '0;
     end else begin
       error_bits <= (error_bits & ~error_clear) | error_set;
+    end
+  end
+
+  // clip record, write 1 to clear
+  assign clip_clear = write_clip ? wdata_copy[10:0] : 11'd0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clip_bits <= '0;
+    end else begin
+      clip_bits <= (clip_bits & ~clip_clear) | clip_set;
     end
   end
 
@@ -336,6 +407,7 @@ module sfb_regport (
   logic [15:0] read_misc;
   logic [16:0] read_slot;        // gain, base, width, enable
   logic [16:0] read_count;
+  logic        read_clip_page;
 
   assign read_done = access_done & ~we_copy;
 
@@ -362,6 +434,8 @@ module sfb_regport (
       default: read_misc <= '0;
     endcase
     read_slot <= {slot_gain[11*addr_copy[2:0] +: 11], slot_base[3*addr_copy[2:0] +: 3], slot_width[2*addr_copy[2:0] +: 2], slot_enable[addr_copy[2:0]]};
+    // CLIP joins at the hold stage
+    read_clip_page <= addr_copy == ADDR_CLIP;
     if (addr_copy[7:3] == PAGE_SLOT_START) begin
       read_count <= {started[addr_copy[2:0]], start_round[16*addr_copy[2:0] +: 16]};
     end else begin
@@ -379,7 +453,8 @@ module sfb_regport (
   always_ff @(posedge hold_clk) begin
     read_hold <= ({16'd0, read_misc} & {32{read_page[0]}})
                  | ({5'd0, read_slot[16:6], 10'd0, read_slot[5:0]} & {32{read_page[1]}})
-                 | ({15'd0, read_count} & {32{read_page[2]}});
+                 | ({15'd0, read_count} & {32{read_page[2]}})
+                 | ({21'd0, clip_bits} & {32{read_clip_page}});
   end
 
 endmodule

@@ -107,7 +107,9 @@ module sfb_sequencer (
   logic       table_next;
   logic [5:0] loaded;                     // table written since reset or MBIST
 
-  assign flip = (swap_req && !run) || (swap_pending && (!run || (p0_valid && frame_zero)));
+  // With the run bit cleared, a swap waits until the round in progress has
+  // ended, so every round is read from one table.
+  assign flip = ((swap_req || swap_pending) && !run && !p0_valid) || (swap_pending && p0_valid && frame_zero);
   assign table_next = active_table ^ flip;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +118,7 @@ module sfb_sequencer (
       swap_pending <= 1'b0;
     end else begin
       active_table <= table_next;
-      swap_pending <= (swap_pending || (swap_req && run)) && !flip;
+      swap_pending <= (swap_pending || swap_req) && !flip;
     end
   end
 

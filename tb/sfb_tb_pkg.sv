@@ -44,6 +44,10 @@ package sfb_tb_pkg;
     return sat16((longint'(value) * gain + 32) >>> 6);
   endfunction
 
+  function automatic bit full_scale(logic [31:0] data);
+    return data[31:16] inside {16'h7FFF, 16'h8000} || data[15:0] inside {16'h7FFF, 16'h8000};
+  endfunction
+
   function automatic int upper16(logic [31:0] data);
     return int'($signed(data[31:16]));
   endfunction
@@ -175,6 +179,7 @@ package sfb_tb_pkg;
     longint swap_t[$];                 // cycle at which set k+1 becomes active
     sfb_stream streams[$];
     string errors[$];
+    logic [10:0] clip;                 // CLIP after the run, see run()
 
     function void add_tables(logic [15:0] words[3][256]);
       for (int level = 0; level < 3; level++) begin
@@ -190,7 +195,10 @@ package sfb_tb_pkg;
       if (errors.size() < 8) errors.push_back(text);
     endfunction
 
-    // Expected east-port samples 0..outputs-1
+    // Expected east-port samples 0..outputs-1, and CLIP once the run has ended
+    // with the last of them. Every delivered sample counts at ingress. The node
+    // bits count words written up to the level-3 read of the last output,
+    // forwarded words included.
     function void run(int outputs, ref logic [31:0] result[$]);
       int cycles = outputs + OUTPUT_OFFSET + 2 * ROUND_CYCLES;
       int rounds = cycles / ROUND_CYCLES + 1;
@@ -210,6 +218,7 @@ package sfb_tb_pkg;
 
       result.delete();
       for (int n = 0; n < outputs; n++) result.push_back('0);
+      clip = '0;
       leaf = new[8 * rounds];
       owner = new[8 * rounds];
       input2 = new[4 * depth2];
@@ -232,6 +241,12 @@ package sfb_tb_pkg;
       // LEAF STREAMS
       foreach (streams[number]) begin
         sfb_stream stream = streams[number];
+        foreach (stream.data[k]) begin
+          if (stream.slot < 8 && full_scale(pack16(ingress(upper16(stream.data[k]), stream.gain),
+                                                   ingress(lower16(stream.data[k]), stream.gain)))) begin
+            clip[stream.slot] = 1'b1;
+          end
+        end
         if (stream.data.size() == 0) continue;
         if (stream.start_round < 0) begin
           error($sformatf("slot %0d has samples but no start round", stream.slot));
@@ -341,6 +356,7 @@ package sfb_tb_pkg;
               if (forward) value = phase == 0 ? lower_sample : upper_sample;
               else if (phase == 0) value = combine(lower_even_i, lower_even_q, upper_even_i, upper_even_q, index);
               else value = combine(lower_odd_i, lower_odd_q, upper_odd_i, upper_odd_q, index);
+              if (t < outputs + OUTPUT_OFFSET && full_scale(value)) clip[8 + level] = 1'b1;
               if (level == 0) input2[node * depth2 + index] = value;
               else if (level == 1) input3[node * depth3 + index] = value;
               else if (index < outputs) result[index] = value;
