@@ -13,6 +13,7 @@ help:
 	@echo "make early          early sign-off on the placed database"
 	@echo "make check-floorplan floorplan and scan targets on the placed database"
 	@echo "make signoff        the whole flow to GDS, the whole sign-off and own checks"
+	@echo "make formal-clip    proof of the CLIP sticky bits, and its bad case"
 	@echo "make ci             everything CI runs"
 
 # GENERATED RTL
@@ -34,7 +35,6 @@ function:
 include flow.mk
 include checks.mk
 include backend.mk
-include eco1.mk
 
 # CI
 ci:

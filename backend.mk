@@ -9,7 +9,6 @@ SIGNOFF_CONFIG ?= signoff/baldachin_sfb.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    := build/signoff/baldachin_sfb
 SIGNOFF_LOGS   := build/signoff/logs
-SIGNOFF_CHECKS := check-floorplan check-scan check-reset-x check-power-grid check-sram-clock
 
 .PHONY: cts grt route finish views signoff signoff-run
 
@@ -102,27 +101,34 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: flow/sdc/%.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_slow
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc flow/scripts/views_lib.tcl
 	VIEWS_CORNER=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lib.tcl RUN_LOG_NAME_STEM=7_views_lib_$*
 
+# MODEL AGAINST THE BLOCK
+# The Liberty models beside the block's own timing under the models'
+# conditions, for one port of each interface, one corner a session.
+$(VIEWS_DIR)/work/compare_%.tsv: $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib flow/scripts/views_compare.tcl
+	VIEWS_CORNER=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_compare.tcl RUN_LOG_NAME_STEM=7_views_compare_$*
+
+.PHONY: views-compare
+views-compare: $(foreach corner,slow typ fast,$(VIEWS_DIR)/work/compare_$(corner).tsv)
+	python3 scripts/views_compare.py $(VIEWS_DIR) $(VIEWS_NAME) > $(VIEWS_DIR)/views_compare.txt; \
+	  status=$$?; cat $(VIEWS_DIR)/views_compare.txt; exit $$status
+
 # SIGN-OFF
-# Release 1.1 and ECO 1, each with its views, the sign-off command on its
-# configuration and our own checks on its database. The ECO is built beside
-# the release's sign-off, since both start from the release's final
-# database. Every step runs even after another fails, each into its own log,
-# and the target fails if any step did.
-RELEASE_CHECK_VARS  = FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
+# The sign-off command on the final database, then the grid check that reads
+# its current files; beside them the other own checks and the model
+# comparison. Every step runs even after another fails, each into its own
+# log, and the target fails if any step did.
+FINAL_CHECK_VARS = FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
   SCAN_DB=$(FLOW_RESULTS)/6_final.odb SRAM_DB=$(FLOW_RESULTS)/6_final.odb \
-  RESET_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_RUN=$(SIGNOFF_OUT) CHECKS_WORK=build/checks/release
-ECO1_CHECK_VARS     = FLOORPLAN_DB=$(ECO1_RESULTS)/6_final.odb FLOORPLAN_STAGE=final \
-  SCAN_DB=$(ECO1_RESULTS)/6_final.odb SRAM_DB=$(ECO1_RESULTS)/6_final.odb \
-  RESET_NETLIST=$(ECO1_RESULTS)/6_final.v POWER_RUN=$(ECO1_SIGNOFF_OUT) CHECKS_WORK=build/checks/eco1
+  RESET_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_RUN=$(SIGNOFF_OUT) CHECKS_WORK=build/checks/final
 
 signoff: finish views
 	rm -rf $(SIGNOFF_LOGS)
 	@status=0; \
-	scripts/signoff_steps.sh $(SIGNOFF_LOGS) release signoff-run $(SIGNOFF_CHECKS) -- $(RELEASE_CHECK_VARS) & release=$$!; \
-	scripts/signoff_steps.sh $(SIGNOFF_LOGS) eco1 eco1-build eco1-signoff-run $(SIGNOFF_CHECKS) -- $(ECO1_CHECK_VARS) & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/summary-release.txt $(SIGNOFF_LOGS)/summary-eco1.txt; \
+	scripts/signoff_steps.sh $(SIGNOFF_LOGS) signoff signoff-run check-power-grid -- $(FINAL_CHECK_VARS) & command=$$!; \
+	scripts/signoff_steps.sh $(SIGNOFF_LOGS) checks check-floorplan check-scan check-reset-x check-sram-clock views-compare -- $(FINAL_CHECK_VARS) & checks=$$!; \
+	wait $$command || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/summary-signoff.txt $(SIGNOFF_LOGS)/summary-checks.txt; \
 	exit $$status
 
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed

@@ -14,7 +14,7 @@ RESET_NETLIST ?=
 SRAM_DB       ?= $(CHECKS_TREE_DB)
 POWER_RUN     ?= build/signoff/baldachin_sfb
 
-.PHONY: check-scan check-reset-x check-power-grid check-sram-clock check-own-selftest
+.PHONY: check-scan check-reset-x check-power-grid check-sram-clock check-own-selftest formal-clip
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 # On the latest stage from placement on, unless SCAN_DB names one
@@ -43,6 +43,14 @@ check-sram-clock:
 	    timeout 900 openroad -no_init -no_splash -threads 4 -exit scripts/sram_clock_arrival.tcl || status=1; \
 	done; \
 	exit $$status
+
+# CLIP PROOF
+# The bench cannot see from the ports whether a clear loses to a set in the
+# same cycle, so the sticky bits are proved on the register file, and the
+# proof must fail on a copy where the clear wins.
+formal-clip:
+	tests/formal/clip/run.sh rtl $(CHECKS_WORK)/formal/clip
+	tests/cases/clip_formal/run.sh $(CHECKS_WORK)/formal/clear_wins
 
 # BAD INPUTS
 # Each check must reject its own bad case, for the reason that case names.

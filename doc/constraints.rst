@@ -132,5 +132,10 @@ What has been checked
 ``make early`` reads both SDCs on the placed database at the slow and fast
 corners, with ideal clocks. Its lock, sdc, constrained and exceptions checks
 pass, which is the best verdict an early run gives (SIGNOFF PARTIAL). Slack,
-clock latencies and the reference pins after the tree are judged only by a
-whole sign-off run, which has not been made yet.
+clock latencies and the reference pins after the tree are judged by the
+whole sign-off run of ``make signoff``. On the routed database it repeats
+the sdc, constrained and exceptions checks, and it checks setup and hold in
+both modes at the slow, typical and fast corners with extracted parasitics
+and 5% OCV, the port budgets and the clock skew at the port registers,
+clock pin slew, and slew, load and fanout. Each whole run is recorded in
+runs/, with its figures in the README's table of targets.

@@ -6,8 +6,15 @@ nothing that software can read shows clipping. ECO 1 adds the sticky
 register CLIP at 0x09 (:doc:`interface`). It is made the way a late
 functional change to a signed-off block is made: the released RTL, bench,
 flow and database stay as they are, and the change is a scripted ECO on the
-routed database of release 1.1 with its own sign-off. Release 1.2 is the ECO
-database with its views.
+routed database of release 1.1 with its own sign-off.
+
+The CLIP change has since moved into ``rtl/`` with five later mends, and the
+block is laid out again from that RTL, so the ECO is no longer part of the
+build or of CI. Its patches (eco/), scripts (eco/scripts/), make file
+(eco1.mk), configuration (signoff/baldachin_sfb_eco1.toml, design_eco1.json)
+and proof set-up stay in the tree as they were and run at commit a86742c,
+where the Makefile still includes eco1.mk. The rest of this note describes
+the ECO as it ran there.
 
 Function
 --------

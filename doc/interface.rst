@@ -62,9 +62,14 @@ The link is sampled on the rising edge of core_clk.
   or granted (a slot was enabled, or sw_ready rose). A returned credit leaves
   within 4 cycles of the leaf read. Credits are sent only while the run bit
   is set, except returns of reads already made.
+- A slot is enabled by a SLOT_CFG write that changes its enable bit from 0
+  to 1. A write that keeps enable at 1 may change only the gain, and width
+  and base are changed only while the slot is disabled.
 - Enabling slot s of width w grants it 127·w + 1 credits, sent in cycles
   with no returned credit (:doc:`architecture`, Credits, gives the reason for
   the w - 1 short of 128·w). So does sw_ready rising for every enabled slot.
+- A sample for a disabled slot that still holds credits is written to the
+  slot's units as before, and they then drain.
 - The switch must zero a stopped slot's pool before software changes that
   slot's units or enables it again.
 
@@ -75,8 +80,8 @@ fmt_valid is low while the run bit is 0. Once the run bit is set it rises
 after a fixed latency and then stays high, one sample per cycle, until the
 run bit is cleared. The first sample is output index 0 (see
 :doc:`architecture`, Timebase), and each later sample the next index.
-fmt_sof is high on the samples whose index is a multiple of FRAME_LEN. The
-formatter has no back-pressure.
+fmt_sof is high on the samples whose index is a multiple of FRAME_LEN, and
+low while fmt_valid is low. The formatter has no back-pressure.
 
 Register port
 -------------
@@ -100,10 +105,13 @@ Registers
 address  name            access  fields
 =======  ==============  ======  ============================================
 0x00     CTRL            RW      [0] run; [1] swap request, write 1 to request,
-                                 reads 1 while pending; [2] MBIST start, write
-                                 1 to start, reads 1 while MBIST is busy
+                                 reads 1, and SCHED_DATA is refused, until at
+                                 most 2 cycles after the swap takes effect;
+                                 [2] MBIST start, write 1 to start, reads 1
+                                 while MBIST is busy
 0x01     STATUS          RO      [0] active table (0 a, 1 b); [1] MBIST done;
-                                 [2] MBIST pass; [3] sw_ready
+                                 [2] MBIST pass; [3] sw_ready. Done and pass,
+                                 and MBIST_FAIL, clear when MBIST starts
 0x02     ERROR           W1C     [0] sched_refused; [1] ctrl_refused;
                                  [2] no_credit; [3] leaf_full
 0x03     FRAME           RW      [4:0] rounds; FRAME_LEN = 8·(rounds+1)
@@ -111,13 +119,20 @@ address  name            access  fields
 0x05     MBIST_FAIL      RO      [11:0] one bit per macro, in the order u_lq0,
                                  u_lq1, u_lq2, u_lq3, u_l2q, u_l3q, u_sch1a,
                                  u_sch1b, u_sch2a, u_sch2b, u_sch3a, u_sch3b
-0x06     SCHED_PTR       RW      [7:0] entry; [9:8] level (1 to 3)
+0x06     SCHED_PTR       RW      [7:0] entry; [9:8] level (1 to 3). A
+                                 SCHED_DATA write while the level is 0 writes
+                                 no table and still increments the entry
 0x07     SCHED_DATA      WO      [15:0] schedule word (reads 0)
-0x08     ROUND           RO      [15:0] round count since the run bit was set
+0x08     ROUND           RO      [15:0] round count since the run bit was set;
+                                 holds its value while the run bit is 0
 0x09     CLIP            W1C     [7:0] clip of slot s; [10:8] clip of level
-                                 1 to 3 (from release 1.2)
+                                 1 to 3
 0x10+s   SLOT_CFG[s]     RW      [0] enable; [2:1] log2 of width; [5:3] base
-                                 unit; [26:16] gain (64 is unity)
+                                 unit; [26:16] gain (64 is unity). A write
+                                 that changes enable from 0 to 1 enables the
+                                 slot. A write that keeps enable at 1 may
+                                 change only the gain, and width and base are
+                                 changed only while the slot is disabled
 0x18+s   SLOT_UNDERFLOW  RO      [15:0] underflow rounds of slot s, saturating
 0x20+s   SLOT_START[s]   RO      [15:0] round in which slot s started;
                                  [16] started
@@ -143,7 +158,7 @@ Requests that meet
 case                                    outcome
 ======================================  =====================================
 SCHED_DATA write while a swap is        refused, ERROR.sched_refused set,
-pending or MBIST is busy                table unchanged
+pending or MBIST is busy                table and SCHED_PTR unchanged
 SCHED_DATA write of a level-2 word      refused, ERROR.sched_refused set,
 with a lag of 60 to 63                  table and SCHED_PTR unchanged
 swap request while run is 0             takes effect in the next cycle, or
@@ -155,6 +170,8 @@ swap request while run is 1             takes effect at the next cycle with
 MBIST start while run is 1 or MBIST     refused, ERROR.ctrl_refused set
 is busy
 run set while MBIST is busy             run stays 0, ERROR.ctrl_refused set
+CTRL write that sets run and MBIST      run set; MBIST refused,
+start together while run is 0           ERROR.ctrl_refused set
 FRAME write while run is 1              refused, ERROR.ctrl_refused set
 SLOT_CFG write that enables a slot, or  refused unless every unit of the
 changes the width or base of an         slot before and after the write is
@@ -169,10 +186,10 @@ sample while sw_ready is low            ignored
 leaf read and ingress write on one      both done (two ports); the read
 macro in one cycle                      decision uses the round snapshot
 returned credit and grant in one cycle  the returned credit goes first
-CLIP bit set in the cycle of a write    the bit stays set (from release 1.2)
+CLIP bit set in the cycle of a write    the bit stays set
 of 1 to it
 CLIP bit set in the cycle of a read     the order is free, and the bit
-                                        stays set (from release 1.2)
+                                        stays set
 ======================================  =====================================
 
 Resets

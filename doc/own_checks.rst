@@ -4,7 +4,9 @@ Own checks
 Sign-off does not trace scan chains, does not look for unknown outputs after
 reset, compares no strap or via current with the LEF limits and does not
 measure how early the SRAM clocks arrive. Four scripts of our own cover these
-targets, and two more serve ECO 1. Each is a target of ``checks.mk``, run from the project's root, and
+targets, a proof covers the CLIP sticky bits that the bench cannot see, and a
+comparison holds the Liberty models to the block's timing. Each is a make
+target, run from the project's root, and
 each fails with a message on a missing input, a line it cannot parse, a crash
 or a time-out. It never reports a pass for a step that did not run.
 
@@ -18,17 +20,17 @@ check-power-grid    ``scripts/check_power_grid.py``,     a signoff run with the 
                     ``scripts/power_corner.tcl``         power, ir and parasitics
 check-sram-clock    ``scripts/sram_clock_arrival.tcl``   a database after the clock
                                                          tree, and ``func.sdc``
-eco1-formal         ``tests/formal/clip/run.sh``         the patched RTL of ECO 1
-eco1-views-compare  ``flow/scripts/views_compare.tcl``,  the ECO's views and database
-                    ``scripts/views_compare.py``
+formal-clip         ``tests/formal/clip/run.sh``         ``rtl/``
+views-compare       ``flow/scripts/views_compare.tcl``,  the hand-off views and the
+                    ``scripts/views_compare.py``         final database
 check-own-selftest  ``tests/cases/*/run.sh``             the bad cases below
 ==================  ===================================  =============================
 
 Scratch files go to ``build/checks/`` unless CHECKS_WORK names another
 folder. The database, netlist and sign-off run of each check can be given on
 make's command line (SCAN_DB, RESET_NETLIST, POWER_RUN, SRAM_DB,
-FLOORPLAN_DB), so that ``make signoff`` runs every check on the database of
-release 1.1 and on that of ECO 1, each into its own folder.
+FLOORPLAN_DB), so that ``make signoff`` runs every check on the final
+database, into build/checks/final.
 
 Scan shift
 ----------
@@ -232,12 +234,12 @@ views_compare/off_by_100ps       small models whose typ setup of           large
                                  sw_valid is 0.1 ns off the STA figure     against 0.0050 ns
 views_compare/no_fast_timing     the same with the fast corner's STA       compare_fast.tsv missing
                                  figures removed
-clip_formal/clear_wins           a copy of the patched RTL in which a      failed assertion
-                                 clear wins over a same-cycle set (run     set_wins_over_clear
-                                 by ``make eco1-formal``)
+clip_formal/clear_wins           a copy of the RTL in which a clear wins   failed assertion
+                                 over a same-cycle set (run by ``make      set_wins_over_clear
+                                 formal-clip``)
 ===============================  ========================================  ================================
 
-The model comparison puts the ECO's Liberty models beside the ECO block's
+The model comparison puts the Liberty models beside the block's
 own timing under the models' conditions (one corner a session, driving
 cells out of the SDC, propagated clocks at zero source latency, no derate,
 no clock uncertainty) for one port of each interface, and fails above 5 ps.

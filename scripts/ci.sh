@@ -66,9 +66,7 @@ else
   failures+=(function)
 fi
 
-# ECO 1: lock, design and bench on the patched copy
-step eco1-bench make eco1-bench
-step eco1-formal make eco1-formal
+step formal-clip make formal-clip
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -7,11 +7,11 @@ fi
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-source=$root/build/eco1/src/rtl
+source=$root/rtl
 
-# PATCHED COPY WITH A CLEAR THAT WINS
+# COPY WITH A CLEAR THAT WINS
 if [ ! -f "$source/sfb_regport.sv" ]; then
-  echo "clear_wins: $source is missing, run make eco1-src"
+  echo "clear_wins: $source is missing"
   exit 1
 fi
 mkdir -p "$work"
