@@ -240,8 +240,9 @@ sw_ready to stop the switch. The switch must:
 - Send a sample for a slot only while it holds a credit for that slot, and
   spend one credit per sample.
 - Take one credit in every cycle with sw_credit_valid high. It is either a
-  returned credit or part of a grant of 128 credits per unit of the slot's
-  width.
+  returned credit or part of a grant, which is 127·w + 1 credits for a slot
+  of width w (128 for a one-unit slot). The grant is w - 1 short of the
+  slot's entries so that a wide slot never meets a full queue.
 - Stop sending within 8 cycles of sw_ready falling, and zero every credit
   pool while sw_ready is low.
 - Zero a stopped slot's pool before software reconfigures that slot's units
@@ -273,7 +274,9 @@ time and in mid-traffic, and the two resets need no order between them.
 
 - Core domain: while core_rst_n is low and for two core_clk edges after it
   rises, sw_ready, sw_credit_valid and fmt_valid are low and a register
-  request waits without an acknowledge. sw_ready rises in the first cycle
+  request waits without an acknowledge. reg_ack is low from the fall of
+  core_rst_n until two cfg_clk edges after it rises, so cfg_clk must run
+  for a register access to complete after a core reset. sw_ready rises in the first cycle
   after the synchroniser releases. Core reset clears the register file, the
   run bit, credit counts, leaf pointers and filter state, and leaves every
   schedule table invalid.
@@ -290,7 +293,10 @@ MBIST alike:
 1. Load the shadow schedule of each level through SCHED_PTR and SCHED_DATA.
 2. Request a swap (CTRL.swap). While run is 0 it takes effect in the next
    cycle.
-3. Write FRAME and configure and enable the slots (SLOT_CFG).
+3. Write FRAME and configure and enable the slots (SLOT_CFG). A slot is
+   enabled only on units that DRAINED shows drained. Units that held a
+   stopped slot drain only while run is set, and until then an enabling
+   write is refused with ERROR.ctrl_refused and SLOT_CFG unchanged.
 4. Set CTRL.run. The timebase starts at t = 0, where every level reads
    schedule entry 0, and the enabled slots are granted their credits.
 
@@ -313,38 +319,17 @@ address  name            use
 0x06     SCHED_PTR       schedule entry and level
 0x07     SCHED_DATA      schedule word, written to the shadow table
 0x08     ROUND           rounds since run was set
-0x09     CLIP            sticky clip record, write 1 to clear (release 1.2)
+0x09     CLIP            sticky clip record, write 1 to clear
 0x10+s   SLOT_CFG[s]     enable, width, base unit, gain of slot s
 0x18+s   SLOT_UNDERFLOW  underflow rounds of slot s
 0x20+s   SLOT_START[s]   round in which slot s started
 =======  ==============  ==================================================
 
-CLIP is present from release 1.2 (ECO 1, :doc:`eco`). Bits [7:0] record a
-full-scale word written for each slot at ingress, and bits [10:8] a
-full-scale word out of the combiner of level 1, 2 and 3. Software can use it
-to set each slot's gain: a slot whose bit keeps setting has too much gain,
-and a level bit alone shows the node sum saturating. In release 1.1, 0x09
-reads 0. The ECO keeps the ports, pins and outline of release 1.1, and
-its LEF abstract is the same file. Its timing at the ports moves a little,
-because the ECO's repair sized up the input buffer of sw_valid in place and
-fmt_valid's flop gained the level-3 clip decode as a load. From the Liberty
-models of run eco1-dev2 against those of release 1.1 (run
-release-dbd3f63), at the slow corner with outputs at 20 fF:
-
-================  =================  ============  ============
-port              quantity           release 1.1   ECO 1
-================  =================  ============  ============
-sw_valid          setup to core_clk  -2.164 ns     -2.258 ns
-sw_valid          hold to core_clk   2.272 ns      2.367 ns
-sw_credit_valid   clock to output    4.302 ns      4.319 ns
-fmt_valid         clock to output    4.327 ns      4.372 ns
-reg_addr[0]       setup to cfg_clk   -0.077 ns     -0.077 ns
-reg_rdata[0]      clock to output    1.676 ns      1.678 ns
-================  =================  ============  ============
-
-The sw_valid window is about 95 ps later, which the level above must
-allow for in its hold budget at that port. These are development figures;
-the release 1.2 views come from its own run (runs/eco1_development.rst).
+Bits [7:0] of CLIP record a full-scale word written for each slot at
+ingress, and bits [10:8] a full-scale word out of the combiner of level 1, 2
+and 3. Software can use it to set each slot's gain: a slot whose bit keeps
+setting has too much gain, and a level bit alone shows the node sum
+saturating.
 
 MBIST
 -----

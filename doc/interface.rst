@@ -71,7 +71,7 @@ The link is sampled on the rising edge of core_clk.
 - A sample for a disabled slot that still holds credits is written to the
   slot's units as before, and they then drain.
 - The switch must zero a stopped slot's pool before software changes that
-  slot's units or enables it again.
+  slot's units, enables it again, or enables any slot on its units.
 
 Formatter port
 --------------
@@ -160,7 +160,7 @@ case                                    outcome
 SCHED_DATA write while a swap is        refused, ERROR.sched_refused set,
 pending or MBIST is busy                table and SCHED_PTR unchanged
 SCHED_DATA write of a level-2 word      refused, ERROR.sched_refused set,
-with a lag of 60 to 63                  table and SCHED_PTR unchanged
+with a lag of 32 to 63                  table and SCHED_PTR unchanged
 swap request while run is 0             takes effect in the next cycle, or
                                         after the round that level 1 is
                                         finishing, if the run bit was
@@ -170,12 +170,20 @@ swap request while run is 1             takes effect at the next cycle with
 MBIST start while run is 1 or MBIST     refused, ERROR.ctrl_refused set
 is busy
 run set while MBIST is busy             run stays 0, ERROR.ctrl_refused set
+CTRL write that clears run and starts   run cleared; MBIST refused,
+MBIST while run is 1                    ERROR.ctrl_refused set
+CTRL write that sets run and requests   the swap takes effect at t = 0, so
+a swap while run is 0                   round 0 is read from the new table
 CTRL write that sets run and MBIST      run set; MBIST refused,
 start together while run is 0           ERROR.ctrl_refused set
 FRAME write while run is 1              refused, ERROR.ctrl_refused set
-SLOT_CFG write that enables a slot, or  refused unless every unit of the
-changes the width or base of an         slot before and after the write is
-enabled slot                            drained, ERROR.ctrl_refused set,
+SLOT_CFG write that keeps enable at 1   refused, ERROR.ctrl_refused set,
+and changes width or base               SLOT_CFG unchanged
+SLOT_CFG write that enables a slot      refused unless every unit of the
+                                        new range is drained and in no
+                                        other enabled slot's range, and
+                                        every unit the slot still owns is
+                                        drained; ERROR.ctrl_refused set,
                                         SLOT_CFG unchanged
 SLOT_CFG write that disables a slot or  takes effect at once; each unit's
 changes only its gain                   owner follows only once the unit is
@@ -219,12 +227,14 @@ before reg_ack                           then done again after reset on the
                                          acknowledged
 core reset after a read was done,        the read is done again after reset
 before reg_ack                           and returns the reset value
-core reset while reg_ack is high         reg_ack falls with the reset and
-                                         rises again after it if reg_req is
-                                         still high; the access is not done
-                                         again, so a write is lost with the
-                                         reset and reg_rdata keeps the value
-                                         read before it
+core reset while reg_ack is high         reg_ack falls with the reset; if
+                                         reg_req is still high at a cfg_clk
+                                         edge after that, the access is done
+                                         again after reset on the reset
+                                         register file and acknowledged
+reg_req lowered before reg_ack           the request is abandoned: no
+                                         acknowledge, and an access that the
+                                         core has begun still completes
 cfg reset after the core saw the         the core finishes the access with
 request                                  the held address and data; no
                                          acknowledge reaches the host

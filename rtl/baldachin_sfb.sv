@@ -103,6 +103,8 @@ module baldachin_sfb (
   logic         mbist_pass;
   logic [11:0]  mbist_fail;
   logic [7:0]   drained;
+  logic [7:0]   unit_covered;
+  logic [7:0]   slot_owns_busy;
   logic [15:0]  round;
   logic [127:0] underflow;
   logic [7:0]   started;
@@ -147,6 +149,8 @@ module baldachin_sfb (
     .slot_width    (slot_width),
     .slot_base     (slot_base),
     .drained       (drained),
+    .unit_covered  (unit_covered),
+    .slot_owns_busy (slot_owns_busy),
     .round         (round),
     .underflow     (underflow),
     .started       (started),
@@ -407,6 +411,8 @@ module baldachin_sfb (
     .slot_width      (slot_width),
     .slot_base       (slot_base),
     .drained         (drained),
+    .unit_covered    (unit_covered),
+    .slot_owns_busy  (slot_owns_busy),
     .underflow       (underflow),
     .started         (started),
     .start_round     (start_round),

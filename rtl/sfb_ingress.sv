@@ -20,6 +20,8 @@ module sfb_ingress (
   output logic [15:0]  slot_width,
   output logic [23:0]  slot_base,
   output logic [7:0]   drained,
+  output logic [7:0]   unit_covered,
+  output logic [7:0]   slot_owns_busy,
   output logic [127:0] underflow,
   output logic [7:0]   started,
   output logic [127:0] start_round,
@@ -498,8 +500,11 @@ module sfb_ingress (
     end
   end
 
+  assign unit_covered = cover_found;
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      slot_owns_busy[s] = |(member[8*s +: 8] & ~drained);
       has_member[s] = |member[8*s +: 8];
       slot_ready[s] = slot_enable[s] && slot_filled[s];
     end

@@ -34,6 +34,8 @@ module sfb_regport (
   input  logic [15:0]  slot_width,
   input  logic [23:0]  slot_base,
   input  logic [7:0]   drained,
+  input  logic [7:0]   unit_covered,     // unit in the range of an enabled slot
+  input  logic [7:0]   slot_owns_busy,   // slot owns a unit that is not drained
   input  logic [15:0]  round,
   input  logic [127:0] underflow,
   input  logic [7:0]   started,
@@ -60,7 +62,6 @@ module sfb_regport (
   // CFG_CLK SIDE
 
   logic        req_level;
-  logic        served;
   logic        ack_synced;
   logic        request_load;
   logic        request_done;
@@ -70,38 +71,36 @@ module sfb_regport (
   logic        held_we;
   logic [26:0] held_wdata;       // bits 31:27 hold no field
 
-  assign request_load = reg_req & ~req_level & ~served & ~ack_synced;
-  assign request_done = req_level & ack_synced;
+  assign request_load = reg_req & ~req_level & ~reg_ack & ~ack_synced;
+  assign request_done = req_level & reg_req & ack_synced;
 
-  // request level and handshake state
+  // request level, cleared only by the cfg reset
+  // A request that the host drops before its acknowledge is abandoned. That
+  // happens only after a core reset cleared reg_ack under a host that had
+  // already seen it, and it keeps the access done again for that host from
+  // acknowledging the host's next request.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       req_level <= 1'b0;
-      served <= 1'b0;
-    end else begin
-      if (request_load) begin
-        req_level <= 1'b1;
-      end else if (request_done) begin
-        req_level <= 1'b0;
-      end
-      if (request_done) begin
-        served <= 1'b1;
-      end else if (!reg_req && !ack_synced) begin
-        served <= 1'b0;
-      end
+    end else if (request_load) begin
+      req_level <= 1'b1;
+    end else if (request_done || !reg_req) begin
+      req_level <= 1'b0;
     end
   end
 
-  // The acknowledge and its synchroniser are also reset by the core reset,
-  // so an acknowledge of an access that the core reset undid never reaches
-  // the host, and the request level, which only the cfg reset clears, brings
-  // the access back after the reset. An access that was acknowledged before
-  // the reset is acknowledged again after it while reg_req is still high.
+  // The acknowledge and its synchroniser are reset by either reset, so no
+  // acknowledge of an access that a core reset undid reaches the host, and
+  // the request level brings the access back after the reset. A host that
+  // still holds reg_req when a core reset clears reg_ack has its access done
+  // again after the reset.
   always_ff @(posedge cfg_clk or negedge ack_rst_n) begin
     if (!ack_rst_n) begin
       reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= request_done || (served && (reg_req || ack_synced));
+    end else if (request_done) begin
+      reg_ack <= 1'b1;
+    end else if (!reg_req && !ack_synced) begin
+      reg_ack <= 1'b0;
     end
   end
 
@@ -238,12 +237,13 @@ module sfb_regport (
   assign write_sched_data = write_access && (addr_copy == ADDR_SCHED_DATA);
   assign write_clip = write_access && (addr_copy == ADDR_CLIP);
 
-  // A SLOT_CFG write that enables a slot, or moves an enabled one, is taken
-  // only if every unit of the slot before and after the write is drained.
-  // Otherwise entries still queued there would return credits to the wrong
-  // slot, or come out behind the new samples in the wrong unit order. The
-  // drained flags come from ingress across the die, so they are registered
-  // here first.
+  // A SLOT_CFG write that keeps a slot enabled may change only its gain. A
+  // write that enables a slot is taken only if every unit of its range is
+  // drained and in no other enabled slot's range, and every unit that the
+  // slot still owns is drained. Otherwise entries still queued would return
+  // credits to the wrong slot, or come out behind new samples in the wrong
+  // unit order. The flags come from ingress across the die, so they are
+  // registered here first, and two accesses are many cycles apart.
   function automatic logic [7:0] slot_units(input logic [1:0] width, input logic [2:0] base);
     logic [7:0] units;
     for (int u = 0; u < 8; u++) begin
@@ -253,26 +253,33 @@ module sfb_regport (
   endfunction
 
   logic [7:0] drained_q;
+  logic [7:0] covered_q;
+  logic [7:0] owns_busy_q;
   logic [7:0] slot_refused;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drained_q <= 8'hff;
+      covered_q <= '0;
+      owns_busy_q <= '0;
     end else begin
       drained_q <= drained;
+      covered_q <= unit_covered;
+      owns_busy_q <= slot_owns_busy;
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_decode
     logic       slot_access;
-    logic       slot_moves;
-    logic [7:0] slot_span;
+    logic       slot_moved;
+    logic       slot_blocked;
+    logic [7:0] slot_range;
 
     assign slot_access = write_access && (addr_copy == {PAGE_SLOT_CFG, 3'(slot)});
-    assign slot_moves = !slot_enable[slot] || (wdata_copy[5:1] != {slot_base[3*slot +: 3], slot_width[2*slot +: 2]});
-    assign slot_span = slot_units(wdata_copy[2:1], wdata_copy[5:3])
-                       | (slot_enable[slot] ? slot_units(slot_width[2*slot +: 2], slot_base[3*slot +: 3]) : 8'd0);
-    assign slot_refused[slot] = slot_access && wdata_copy[0] && slot_moves && ((slot_span & ~drained_q) != 8'd0);
+    assign slot_range = slot_units(wdata_copy[2:1], wdata_copy[5:3]);
+    assign slot_moved = slot_enable[slot] && (wdata_copy[5:1] != {slot_base[3*slot +: 3], slot_width[2*slot +: 2]});
+    assign slot_blocked = !slot_enable[slot] && (owns_busy_q[slot] || ((slot_range & (~drained_q | covered_q)) != 8'd0));
+    assign slot_refused[slot] = slot_access && wdata_copy[0] && (slot_moved || slot_blocked);
     assign slot_write[slot] = slot_access && !slot_refused[slot];
   end
 
@@ -283,10 +290,11 @@ module sfb_regport (
   assign run_next = write_ctrl ? (wdata_copy[0] & ~mbist_busy) : run;
   assign start_refused = write_ctrl & wdata_copy[2] & (run | run_next | mbist_busy);
   assign frame_refused = write_frame & run;
-  // An input of the level-2 queue holds 64 entries. With a lag of 60 or more,
-  // level 1 has already written index j + 64 over index j when level 2 comes
-  // to read it, so such a level-2 word is refused.
-  assign lag_refused = (sched_level == 2'd2) & (wdata_copy[10:7] == 4'b1111);
+  // An input of the level-2 queue holds 64 entries, and near a lag of 60
+  // level 1 writes index j + 64 over index j before level 2 reads it, by a
+  // margin that depends on the schedule. Level-2 lags above 31 are refused,
+  // which leaves every schedule order half the queue of margin.
+  assign lag_refused = (sched_level == 2'd2) & wdata_copy[10];
   assign sched_refused = write_sched_data & (swap_pending | mbist_busy | lag_refused);
 
   // control and pulses
