@@ -182,8 +182,9 @@ replaced the plan's text.
        moved from two units to one still has 256 credits for 128 entries, and
        a slot added beside it never gets any.
      - high
-     - A slot of width w is granted 128·w credits when it is enabled and
-       whenever sw_ready rises while it is enabled. Grants are sent only
+     - A slot of width w is granted 127·w + 1 credits (first 128·w, see
+       MR-4) when it is enabled and whenever sw_ready rises while it is
+       enabled. Grants are sent only
        while run is set and sw_ready is high, and returned credits go first.
        Enabling a slot clears its credit count. The switch must zero a
        stopped slot's pool before its units are configured again.
@@ -280,8 +281,8 @@ configuration, where 2 of 2 items passed.
        sample does. The detection cones end at existing registers.
      - * ``+test=clip`` (each slot through its gain, each level, a sample
          exactly at full scale and one just below)
-       * ``make eco1-formal``: set, clear and set over a same-cycle clear
-         of every CLIP bit, proved
+       * ``make formal-clip`` (``make eco1-formal`` at a86742c): set,
+         clear and set over a same-cycle clear of every CLIP bit, proved
        * run eco1-dev2 (runs/eco1_development.rst): 397 cone cells against
          the 1,300 to 1,800 adder cells, and the new flag paths as the
          ECO's worst func paths with positive slack
@@ -307,3 +308,156 @@ configuration, where 2 of 2 items passed.
        ECO's own goals stay in the project's configuration.
      - the lock check of the ECO configuration (2 of 2 in the sign-off of
        run eco1-dev2, and in CI)
+
+Review of the mends
+-------------------
+
+Five faults were found later with legal input at the ports (MR-1 to MR-5)
+and mended in the RTL, which was then laid out again. The changed plan was
+reviewed the same way as the first, from the requirements and the plan
+alone. The review's findings are MR-6 to MR-16, each against the first
+form of the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - A core reset alone falls after the core has done a register access
+       but before reg_ack. The acknowledge already in the cfg_clk
+       synchroniser still reaches the host, so a write is acknowledged and
+       lost, a read returns the value before the reset, and reg_ack can rise
+       while core_rst_n is low.
+     - high
+     - reg_ack and its synchroniser are reset by either reset pin, through a
+       reset synchroniser on cfg_clk. The request level is cleared only by
+       the cfg reset, so the access is done once after the core reset.
+     - ``+test=reg_core_reset`` (core reset swept over whole reads and
+       writes)
+   * - MR-2
+     - A level-2 word with a lag of 60 to 63 reads an entry of its 64-entry
+       input that level 1 has already written again.
+     - low
+     - Level-2 words with a lag above 31 are refused with
+       ERROR.sched_refused (MR-13).
+     - ``+test=lag_limit``
+   * - MR-3
+     - A slot is enabled on units that still hold a stopped slot's samples.
+       Their credits go to the old owner, or a re-enabled slot holds up to
+       twice the credits of its entries, and a wide slot's unit order is
+       lost.
+     - high
+     - An enabling SLOT_CFG write is refused with ERROR.ctrl_refused unless
+       its units are drained (widened by MR-6 to MR-8).
+     - ``+test=reenable``
+   * - MR-4
+     - A four-unit slot whose units level 1 reads in another order than
+       bitrev fill order: a credit of a unit read early funds a sample for
+       a unit still full, so a switch that keeps to its credits meets
+       ERROR.leaf_full.
+     - high
+     - A slot of width w is granted 127·w + 1 credits. Reads are all or none
+       in a round and fills one apart in bitrev order, so no unit then holds
+       more than 128. Returns are unchanged, within 4 cycles.
+     - ``+test=wide_credit``; the review's count of every schedule order
+       for w = 2 and 4
+   * - MR-5
+     - Run is cleared with a swap pending. The select flips while level 1
+       still finishes its round, so that round is read from two tables and
+       a wide slot's units come out of step for good.
+     - high
+     - A swap waits until the round in progress has ended while run is 0,
+       and still takes effect at a frame boundary while running.
+     - ``+test=stop_swap``
+   * - MR-6
+     - An enabled two-unit slot whose units have drained is narrowed to one
+       unit by a write that keeps enable at 1. No grant is made, so the
+       switch keeps 255 credits for 128 entries.
+     - high
+     - A write that keeps enable at 1 and changes width or base is refused.
+     - ``+test=reenable``
+   * - MR-7
+     - A stopped slot still owns an undrained unit, has its base changed
+       while disabled, and is enabled on drained units elsewhere. The old
+       entries return credits to it, or are never read again.
+     - high
+     - An enabling write is refused while any unit the slot still owns is
+       not drained (ingress reports this per slot).
+     - ``+test=reenable``
+   * - MR-8
+     - A slot is enabled on a drained unit inside another enabled slot's
+       range, or on the units of a stopped slot that still holds credits.
+       Both slots' samples share a unit whose credits go to one of them.
+     - medium
+     - An enabling write is refused while a unit of its range lies in
+       another enabled slot's range. The switch zeroes a stopped slot's
+       pool before any slot is enabled on its units.
+     - ``+test=reenable``
+   * - MR-9
+     - The documents said an enable was checked against the slot's units
+       "before and after" the write, which for a disabled slot named the
+       reset range and would refuse a good one-write enable.
+     - low
+     - The rule now names the new range and the units the slot still owns,
+       and the RTL never checked a disabled slot's old range.
+     - ``+test=reenable``
+   * - MR-10
+     - A slot disabled while its grant is being sent and enabled again
+       before the rest is sent: the documents did not say whether the rest
+       is still sent or added to the new grant.
+     - medium
+     - Disabling a slot cancels the part of its grant not yet sent, and a
+       new grant replaces any part not yet sent, as the RTL did. Now stated.
+     - ``+test=credit`` (grant on enable)
+   * - MR-11
+     - A core reset clears reg_ack without a cfg_clk edge, inside the host's
+       16 ns output window, so a host capture flop can go metastable.
+     - medium
+     - No change. The rule that no reg_ack is seen while core_rst_n is low
+       needs the output cleared with the reset. The integration notes tell
+       a host that lets core_rst_n fall during an access to take reg_ack
+       through a synchroniser. Open.
+     - not covered; listed in :doc:`verification`
+   * - MR-12
+     - A host that has seen reg_ack still holds reg_req when a core reset
+       clears it, so the access is done again, and its acknowledge could be
+       taken for the host's next request.
+     - medium
+     - A request that the host drops before its acknowledge is abandoned,
+       and a new request waits until the core's acknowledge has fallen.
+     - ``+test=reg_core_reset``
+   * - MR-13
+     - Lag 59 at level 2 is exact only for some pipeline latencies. With
+       level-1 node c in cycles 0 and 1 and level 2 reading input c in
+       cycle 3, write and read of one address can meet.
+     - low
+     - Level-2 lags above 31 are refused, which holds for every order. The
+       largest lag a slot needs is 9, at 19 taps.
+     - ``+test=lag_limit``
+   * - MR-14
+     - A CTRL write that clears run and starts MBIST while run is 1, and one
+       that sets run and requests a swap while run is 0, had no outcome in
+       the documents.
+     - low
+     - Stated: the first is refused with ERROR.ctrl_refused, the second
+       swaps at t = 0, as the RTL does.
+     - ``+test=stop_swap`` (run and swap together)
+   * - MR-15
+     - A legal schedule may give one unit of a wide slot a valid level-1
+       word and the other an invalid one, so their reads drift apart and a
+       unit overflows.
+     - low
+     - The legal-schedule rules now require the same valid bit in the
+       level-1 words of one slot's units.
+     - not covered (a rule for software)
+   * - MR-16
+     - The documents do not say how many samples leave the east port after
+       run is cleared, or in which cycle fmt_valid falls.
+     - low
+     - No change yet. Open.
+     - not covered

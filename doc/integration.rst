@@ -276,7 +276,10 @@ time and in mid-traffic, and the two resets need no order between them.
   rises, sw_ready, sw_credit_valid and fmt_valid are low and a register
   request waits without an acknowledge. reg_ack is low from the fall of
   core_rst_n until two cfg_clk edges after it rises, so cfg_clk must run
-  for a register access to complete after a core reset. sw_ready rises in the first cycle
+  for a register access to complete after a core reset. A core reset that
+  falls while reg_ack is high clears it without a cfg_clk edge, so a host
+  that lets core_rst_n fall during an access must take reg_ack through a
+  synchroniser. sw_ready rises in the first cycle
   after the synchroniser releases. Core reset clears the register file, the
   run bit, credit counts, leaf pointers and filter state, and leaves every
   schedule table invalid.
