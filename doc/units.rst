@@ -138,18 +138,22 @@ port                    dir  meaning
 ======================  ===  ================================================
 cfg_clk, cfg_rst_n      in   cfg domain (after the clock mux and reset sync)
 core_clk, core_rst_n    in   core domain
+ack_rst_n               in   either reset pin, released on cfg_clk; resets
+                             reg_ack and its synchroniser
 test_scan_en            in   clock gate test enable
 reg_*                   in   the register port pins; reg_ack, reg_rdata out
 run                     out  CTRL.run
 frame_rounds[4:0]       out  FRAME.rounds
-slot_write[7:0]         out  write strobe of SLOT_CFG[s]
+slot_write[7:0]         out  write strobe of SLOT_CFG[s], only for a write
+                             that is not refused
 slot_fields[5:0]        out  write data [5:0] with the strobe
 slot_gain[87:0]         out  gain, 11 bits a slot
 swap_req                out  one-cycle pulse
 mbist_start             out  one-cycle pulse, only while run is 0 and
                              MBIST is idle
 sched_wr                out  one-cycle pulse, only while no swap is pending
-                             and MBIST is idle
+                             and MBIST is idle, and not for a level-2 word
+                             with a lag above 31
 sched_level[1:0]        out  1 to 3
 sched_entry[7:0]        out
 sched_data[15:0]        out
@@ -162,6 +166,9 @@ slot_enable[7:0]        in   SLOT_CFG[s].enable, held in ingress
 slot_width[15:0]        in   log2 of width, 2 bits a slot, held in ingress
 slot_base[23:0]         in   base unit, 3 bits a slot, held in ingress
 drained[7:0]            in   from ingress
+unit_covered[7:0]       in   unit in an enabled slot's range, from ingress
+slot_owns_busy[7:0]     in   slot owns a unit that is not drained, from
+                             ingress
 round[15:0]             in   from the sequencer
 underflow[127:0]        in   16 bits a slot, from ingress
 started[7:0]            in   from ingress
