@@ -59,12 +59,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=wide8",
-      "+test=reconfig",
-      "+test=core_reset",
+      "+test=mixed,stop_swap",
+      "+test=wide8,wide_credit",
+      "+test=reconfig,reenable",
+      "+test=core_reset,reg_core_reset",
       "+test=cfg_reset",
-      "+test=quiet",
+      "+test=quiet,lag_limit",
       "+test=mbist",
       "+test=credit",
       "+test=review",

@@ -63,8 +63,14 @@ First review
        synchronisers. The core copies address and data on the synchronised
        request edge. The outcome of every interrupted access is tabled in
        :doc:`interface` (Resets).
-     - ``+test=cfg_reset`` and ``+test=core_reset``, each with an access in
-       the first cycle after the reset ends
+     - * ``+test=reg_core_reset`` (core reset swept in 7 ns steps over a
+         SLOT_CFG write and read, from before reg_req rises until after
+         reg_ack falls)
+       * ``+test=cfg_reset`` (cfg reset before and after the core saw a
+         write)
+       * ``+test=core_reset`` (core reset before the core saw a write and
+         a read)
+       * each with an access in the first cycle after the reset ends
    * - DR-4
      - MBIST is started in full traffic. Up to nine functional accesses are
        active in the cycle before BIST_EN rises, which the macro datasheets

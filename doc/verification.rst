@@ -17,8 +17,8 @@ it.
 
 - The register driver is a host on cfg_clk (40 ns) with the four-phase
   handshake of :doc:`interface`. A monitor checks that reg_ack rises only for
-  a request, falls only after it, and that reg_rdata holds while reg_ack is
-  high.
+  a request, falls only after it or with a core reset, and that reg_rdata
+  holds while reg_ack is high.
 - The switch model keeps a credit pool for each slot and sends a sample only
   with a credit and while sw_ready is high. Each slot is offered in as many
   cycles of a round as it has units, at fixed positions, so every queue runs
@@ -50,8 +50,9 @@ Checks made in every run:
 - every fmt sample and fmt_sof against the scoreboard, fmt_valid low while run
   is 0, high without a gap from its first cycle until run is cleared, and
   rising within 200 cycles of the acknowledge of the run write;
-- for each slot, credits received minus samples sent never above the entries
-  of its units, and equal to them again once the slot has drained;
+- for each slot, credits received minus samples sent never above its grant
+  of 127·w + 1, and equal to it again once the slot has drained;
+- reg_ack low 1 ns after core_rst_n falls, and never rising while it is low;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
   write that clears run, for returns of reads already made), and none for a
   slot that holds no entries;
@@ -104,95 +105,147 @@ for another length.
 Runs
 ----
 
-Each run is short. All eleven take about 2 s of CPU together on the RTL. The
-design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
+Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
+tests separated by commas, which run in turn, each from a full reset and
+with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
+``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
+``reg_core_reset`` after ``core_reset`` and ``lag_limit`` after ``quiet``.
+The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
 so the slot underflows with some of its units filled. The gap is given to the
 scoreboard after the last whole round sent, with its length from
 SLOT_UNDERFLOW, which must lie between the pause and the pause plus two
 rounds. Over the runs every slot number gets a forced gap.
 
-=====================  ==========================================================  ==================
-run                    what it checks                                              covers
-=====================  ==========================================================  ==================
-``+test=workload``     eight one-unit slots, full-scale random data at gain 36,    throughput target,
-                       every queue at its full rate for 1,000 rounds. Prints       peak power
-                       ``FIGURE samples_per_cycle`` over that window, and
-                       ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the
-                       power window. No underflow, every output compared.
-``+test=mixed``        widths 1, 1, 2, 4 with gains up to 700, a new legal order   SR-1, SR-4
-                       in each of three rounds, full rate, a forced gap on every
-                       slot one sample into a round
-``+test=wide8``        one eight-unit slot at gain 1500 (ingress saturation),      SR-1
-                       forced gaps with three and with six samples of a round
-                       queued
-``+test=reconfig``     8x1 to 1, 1, 2, 4 and back to 8x1 in traffic, slots 0       DR-5, SR-2, SR-3
-                       and 1 running throughout. Stopped slots drain beside
-                       running ones, DRAINED rises no earlier than 64 rounds
-                       after a unit's last read and stays low for running
-                       units, pools come back full, a narrowed slot and added
-                       slots get exactly 128 credits a unit, swaps while
-                       running, forced gaps on slots 0 to 7.
-``+test=core_reset``   core reset in traffic and in a register write, in a read,   DR-1, DR-3, SR-6
-                       and with a request in the first cfg_clk cycle after
-                       release. Samples offered through reset and right after
-                       it are ignored, then dropped with ERROR.no_credit. Every
-                       register reads its reset value and table a is active
-                       again, also after a reset with all eight slots enabled.
-                       After reload and swap a new configuration with
-                       units that belong to no slot runs against the model.
-``+test=cfg_reset``    cfg reset after the core saw a write (done, never           DR-3
-                       acknowledged), before it saw one (not done), and while
-                       idle, each followed by an access in the first cycle
-                       after release. Traffic runs on unharmed.
-``+test=quiet``        no credit and no fmt_valid for 1,000 cycles after reset;    DR-2
-                       reset values, unused addresses, read-only registers,
-                       field widths, SCHED_PTR increment and wrap, ERROR write
-                       one to clear; a run with nothing enabled gives zeros, no
-                       credits and a steady ROUND; FRAME refused while running;
-                       a register access and a core reset in test mode.
-``+test=mbist``        MBIST on all 12 macros passes; runs at least 2,560          DR-4, SR-5
-                       cycles; shadow writes, run and a second start refused
-                       while busy; start refused in traffic with the traffic
-                       unharmed; MBIST after run was cleared with the leaf
-                       queues nearly full and the switch still sending as
-                       sw_ready falls, with no ERROR.no_credit for samples
-                       taken before the fall, then exactly 128 credits a slot
-                       and traffic against the model.
-``+test=credit``       no credit while run is 0; a sample with no credit is        DR-1, SR-2
-                       dropped; full rate with a switch that uses only four
-                       credits a unit (no underflow, no gap between a slot's
-                       credits above 12 cycles); a two-unit slot narrowed to
-                       one and a slot added beside it. With run at 0 a slot
-                       spends its 128 credits into its unit with no error,
-                       and the unit is not drained. Enabled again before it
-                       drained, the slot gives ERROR.leaf_full, and once the
-                       switch has spent every credit, one more sample gives
-                       ERROR.no_credit, since a sample dropped at a full leaf
-                       spends its credit.
-``+test=review``       widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
-                       order in each of 32 rounds; forced gaps one, two and        DR-5
-                       three samples into a round of the wide slots; slot 1
-                       stopped beside slot 0, drained and enabled again with
-                       its counts cleared; a shadow write while a swap is
-                       pending refused and without effect; a lone two-unit slot
-                       drains; a four-unit slot stopped with a backlog of
-                       rounds drains with no enabled owner, and its credits
-                       still come back; a swap still pending when run is
-                       cleared takes effect at once (CTRL.swap clear and
-                       STATUS.active changed on the next read).
-``+test=model``        the scoreboard against the Python model's vectors           all model rules
-``+test=clip``         ECO 1 only (eco/bench.patch). Each slot clips through its   EC-1
-                       gain, slots 2 and 3 land exactly on 0x8000 and 0x7FFF,
-                       0x7FFE and 0x8001 set nothing; level 1, 2 and 3 sums
-                       overflow one at a time; samples dropped for no credit,
-                       a full leaf and sw_ready low set nothing; a clear at
-                       the last edge before the set shows keeps the bit; core
-                       reset alone in traffic clears CLIP and cfg reset alone
-                       keeps it, each with an access in the first cycle after;
-                       reads while running, bits 31:11 read 0, a read does
-                       not clear. Every CLIP read is compared with the model.
-=====================  ==========================================================  ==================
+========================  ==========================================================  ==================
+run                       what it checks                                              covers
+========================  ==========================================================  ==================
+``+test=workload``        eight one-unit slots, full-scale random data at gain 36,    throughput target,
+                          every queue at its full rate for 1,000 rounds. Prints       peak power
+                          ``FIGURE samples_per_cycle`` over that window, and
+                          ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the
+                          power window. No underflow, every output compared.
+``+test=mixed``           widths 1, 1, 2, 4 with gains up to 700, a new legal order   SR-1, SR-4
+                          in each of three rounds, full rate, a forced gap on every
+                          slot one sample into a round
+``+test=wide8``           one eight-unit slot at gain 1500 (ingress saturation),      SR-1
+                          forced gaps with three and with six samples of a round
+                          queued
+``+test=reconfig``        8x1 to 1, 1, 2, 4 and back to 8x1 in traffic, slots 0       DR-5, SR-2, SR-3
+                          and 1 running throughout. Stopped slots drain beside
+                          running ones, DRAINED rises no earlier than 64 rounds
+                          after a unit's last read and stays low for running
+                          units, pools come back full, a narrowed slot and added
+                          slots get exactly 127·w + 1 credits, swaps while
+                          running, forced gaps on slots 0 to 7.
+``+test=core_reset``      core reset in traffic; in a register write and in a read,   DR-1, DR-3, SR-6
+                          each 5 to 13 ns after the request level rises, before
+                          the core has seen it; and with a request in the first
+                          cfg_clk cycle after release. Samples offered through
+                          reset and right after it are ignored, then dropped
+                          with ERROR.no_credit. Every
+                          register reads its reset value and table a is active
+                          again, also after a reset with all eight slots enabled.
+                          After reload and swap a new configuration with
+                          units that belong to no slot runs against the model.
+``+test=cfg_reset``       cfg reset after the core saw a write (done, never           DR-3
+                          acknowledged), before it saw one (not done), and while
+                          idle, each followed by an access in the first cycle
+                          after release. Traffic runs on unharmed.
+``+test=quiet``           no credit and no fmt_valid for 1,000 cycles after reset;    DR-2
+                          reset values, unused addresses, read-only registers,
+                          field widths, SCHED_PTR increment and wrap, ERROR write
+                          one to clear; a run with nothing enabled gives zeros, no
+                          credits and a steady ROUND; FRAME refused while running;
+                          a register access and a core reset in test mode.
+``+test=mbist``           MBIST on all 12 macros passes; runs at least 2,560          DR-4, SR-5
+                          cycles; shadow writes, run and a second start refused
+                          while busy; start refused in traffic with the traffic
+                          unharmed; MBIST after run was cleared with the leaf
+                          queues nearly full and the switch still sending as
+                          sw_ready falls, with no ERROR.no_credit for samples
+                          taken before the fall, then exactly 128 credits a slot
+                          and traffic against the model.
+``+test=credit``          no credit while run is 0; a sample with no credit is        DR-1, SR-2
+                          dropped; full rate with a switch that uses only four
+                          credits a unit (no underflow, no gap between a slot's
+                          credits above 12 cycles); a two-unit slot narrowed to
+                          one and a slot added beside it. Slot 1 is enabled on
+                          unit 0 beside slot 0, under a schedule that never reads
+                          unit 0. Slot 0 spends its 128 credits into the unit
+                          with no error, and the unit is not drained. Samples of
+                          slot 1 then give ERROR.leaf_full, and once the switch
+                          has spent every credit, one more sample gives
+                          ERROR.no_credit, since a sample dropped at a full leaf
+                          spends its credit. Slot 0 enabled again before unit 0
+                          drained is refused.
+``+test=review``          widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
+                          order in each of 32 rounds; forced gaps one, two and        DR-5
+                          three samples into a round of the wide slots; slot 1
+                          stopped beside slot 0, drained and enabled again with
+                          its counts cleared; a shadow write while a swap is
+                          pending refused and without effect; a lone two-unit slot
+                          drains; a four-unit slot stopped with a backlog of
+                          rounds drains with no enabled owner, and its credits
+                          still come back; a swap still pending when run is
+                          cleared takes effect once level 1 has finished its
+                          round (CTRL.swap clear and STATUS.active changed on
+                          the next read).
+``+test=model``           the scoreboard against the Python model's vectors           all model rules
+``+test=clip``            each slot clips through its gain, slots 2 and 3 land        EC-1
+                          exactly on 0x8000 and 0x7FFF, 0x7FFE and 0x8001 set
+                          nothing; level 1, 2 and 3 sums overflow one at a time;
+                          samples dropped for no credit, at a full leaf (a second
+                          slot enabled on a unit that the first has filled) and
+                          while sw_ready is low set nothing; a clear at
+                          the last edge before the set shows keeps the bit; core
+                          reset alone in traffic clears CLIP and cfg reset alone
+                          keeps it, each with an access in the first cycle after;
+                          reads while running, bits 31:11 read 0, a read does
+                          not clear. Every CLIP read is compared with the model.
+``+test=reg_core_reset``  core reset (3 core_clk cycles) swept in 7 ns steps over a   DR-3
+                          SLOT_CFG write and a SLOT_CFG read holding a non-zero
+                          word, from 40.5 ns before reg_req rises until one
+                          cfg_clk period after reg_ack falls, with cfg_rst_n high.
+                          No reg_ack while core_rst_n is low, no access hangs. A
+                          write whose reg_ack had not risen when the reset fell
+                          holds afterwards, and one acknowledged before it is
+                          lost. A read returns 0 unless its reg_ack rose before
+                          the reset fell, and then the word read before it. The
+                          sweep must reach each case (before the request, before
+                          reg_ack, reg_ack high, after) at least twice.
+``+test=lag_limit``       level-2 lags of 59 and 31 and level-3 lags of 63 and 17     level-2 lag limit
+                          in a shuffled 8x1 schedule, against the model; SCHED_DATA
+                          writes of level-2 words with lags 60 to 63 refused with
+                          ERROR.sched_refused and SCHED_PTR unchanged; the shadow
+                          table around them is swapped in while running and
+                          compared; words with lags 59 and 63 written again are
+                          taken.
+``+test=reenable``        slots 0 (four units), 3 and 6 fill their units with run     SLOT_CFG refusal,
+                          at 0 and stream at full rate. Stopped (slot 0 one zero      credit ownership
+                          sample into a round) and disabled, with their pools
+                          zeroed, enabling slot 4 on unit 7, slot 6 again and slot
+                          0 again is refused, SLOT_CFG unchanged. Widening,
+                          moving and narrowing running slot 2 is refused, a new
+                          gain is taken and used. Every queued sample returns its
+                          credit to its own slot and no more. Enabled on drained
+                          units, slots 0, 4 and 6 get their grants and run against
+                          the model.
+``+test=wide_credit``     one slot of width 4, 2 and 8 on unit 0 up, FRAME_LEN 8,     grant of 127·w + 1
+                          level 1 reading node 1 first and units 1, 0 last; the
+                          switch spends each credit in the cycle after it arrives.
+                          No ERROR after 50 rounds and at the end, every output
+                          compared; then four credits a unit in use, no
+                          underflow and no gap between credits above 12 cycles.
+``+test=stop_swap``       widths 2, 1, 1, 4 in forward mode, FRAME_LEN 256. CTRL =    swap at a stop
+                          3 early in a frame (CTRL reads 3), CTRL = 0 about 50
+                          cycles later, then CTRL = 1 on the shuffled table; later
+                          CTRL = 2 and CTRL = 1 on a third order. CTRL.swap clear
+                          and STATUS.active changed after each stop. Each
+                          restarted session, from its 65th round, must match the
+                          model for one count of reads before the restart, within
+                          four rounds of the stop's ROUND value.
+========================  ==========================================================  ==================
 
 The bench of ECO 1 misses one mutant made for it: a clear that wins over a
 set in the same cycle. CLIP is read one stage after the access, so from the
@@ -250,6 +303,14 @@ Not checked
 - The exact latencies: the cycle of a leaf read is not visible, so the 4-cycle
   credit bound is checked only through a slot's longest gap between credits
   and through full rate with four credits a unit.
+- Whether two enabled slots may cover one unit. The specification neither
+  allows nor forbids it, and the credit and clip runs use it to bring a sample
+  that holds a credit to a full leaf queue.
+- Which read a restarted session starts from. The stop_swap run searches
+  nine counts around the stop's ROUND value, so a loss or repeat of a whole
+  round of a slot at a stop, alike on all its units, would pass.
+- Which entry of the shadow table a refused SCHED_DATA word would have
+  changed, beyond the one entry that lag_limit swaps in and compares.
 - Which frame boundary a swap while running takes. A swap between tables that
   differ for a running slot is not run, since only unchanged entries are
   hitless.

@@ -156,7 +156,7 @@ module sfb_tb;
   int pool[8] = '{default: 0};       // credits held
   int credits_in[8] = '{default: 0}; // credits received since the pool was last zeroed
   int samples_out[8] = '{default: 0};// samples accepted since the pool was last zeroed
-  int capacity[8] = '{default: 0};   // entries of the slot's units, 0 once zeroed
+  int capacity[8] = '{default: 0};   // credits of the slot's grant, 0 once zeroed
   int reserve[8] = '{default: 0};    // credits held back by a throttled switch
   bit send_on[8] = '{default: 1'b0};
   int send_left[8] = '{default: -1}; // samples still to send, -1 for no limit
@@ -311,6 +311,8 @@ module sfb_tb;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
   int cfg_reset_edges = 0;
+  bit core_reset_seen = 1'b0;        // core_rst_n was low since the last cfg_clk edge
+  int ack_rises = 0;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -321,13 +323,27 @@ module sfb_tb;
       if (reg_ack === 1'b1 && previous_ack !== 1'b1 && previous_req !== 1'b1) begin
         fail("reg_ack rose with no request");
       end
-      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1) begin
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1 && !core_reset_seen) begin
         fail("reg_ack fell while the request was held");
       end
     end
     if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && cfg_rst_n) fail("reg_ack is unknown");
     previous_ack = reg_ack;
     previous_req = reg_req;
+    core_reset_seen = !core_rst_n;
+  end
+
+  // No acknowledge while the core is in reset. The check waits 1 ns after the
+  // reset falls, since reg_ack falls with it through an asynchronous clear.
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (core_rst_n === 1'b0) fail("reg_ack rose while core_rst_n is low");
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1'b1;
+    #1.0;
+    if (core_rst_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack high while core_rst_n is low");
   end
 
   // ===================================================================
@@ -441,7 +457,7 @@ module sfb_tb;
         pool[s]++;
         credits_in[s]++;
         if (credits_in[s] - samples_out[s] > capacity[s]) begin
-          fail($sformatf("slot %0d holds %0d credits against %0d entries", s,
+          fail($sformatf("slot %0d holds %0d credits against a grant of %0d", s,
                          credits_in[s] - samples_out[s], capacity[s]));
         end
         if (credit_gap_watch && credit_last[s] > 0 && cycle - credit_last[s] > credit_gap_max[s]) begin
@@ -628,10 +644,8 @@ module sfb_tb;
   endfunction
 
   // Writes every entry of the shadow table of each level
-  task automatic load_schedule(input int units[8], input bit shuffle, input int unsigned seed);
-    sfb_schedule schedule = new();
+  task automatic write_schedule(input sfb_schedule schedule);
     int shadow = 1 - active_table;
-    schedule.build(units, frame_len, shuffle, seed);
     for (int level = 0; level < 3; level++) begin
       reg_write(SCHED_PTR, 32'((level + 1) << 8));
       for (int entry = 0; entry < frame_len; entry++) begin
@@ -639,6 +653,12 @@ module sfb_tb;
         table_mem[shadow][level][entry] = schedule.words[level][entry];
       end
     end
+  endtask
+
+  task automatic load_schedule(input int units[8], input bit shuffle, input int unsigned seed);
+    sfb_schedule schedule = new();
+    schedule.build(units, frame_len, shuffle, seed);
+    write_schedule(schedule);
   endtask
 
   // A swap while run is 0 takes effect in the next cycle
@@ -667,6 +687,10 @@ module sfb_tb;
     reg_expect(CTRL, 32'h1, 32'h7, "CTRL after a swap while running");
   endtask
 
+  function automatic int grant_of(input int width);
+    return (QUEUE_ENTRIES - 1) * width + 1;
+  endfunction
+
   function automatic int slot_cfg_word(input int width, input int base, input int gain, input bit enable);
     return (gain << 16) | (base << 3) | (log2_width(width) << 1) | int'(enable);
   endfunction
@@ -680,7 +704,7 @@ module sfb_tb;
     reserve[s] = 0;
     credits_in[s] = 0;
     samples_out[s] = 0;
-    capacity[s] = QUEUE_ENTRIES * slot_width[s];
+    capacity[s] = grant_of(slot_width[s]);
     if (session_open) session_model.streams.push_back(slot_stream[s]);
   endfunction
 
@@ -1563,6 +1587,7 @@ module sfb_tb;
     int gains[8] = '{64, 100, 50, 64, 64, 64, 64, 64};
     int units[8];
     int filled_from;
+    sfb_schedule schedule = new();
 
     // No credits while run is 0; a sample with none is dropped
     configure(widths, bases, gains, 8'h07, 8, 1'b0, 0);
@@ -1610,8 +1635,22 @@ module sfb_tb;
     stop_run();
     check_error(32'h0, "credit, narrowing");
 
-    // Slot 0 spends the 128 credits it holds with run at 0, which fills unit 0 with
-    // nothing read. Enabled again before it drained, its new grant overfills unit 0.
+    // Slot 1 moves onto unit 0 beside slot 0, and the active schedule never reads unit 0,
+    // so the unit keeps every sample it is sent while run is set
+    disable_slot(1);
+    zero_pool(1);
+    enable_slot(1, 1, 0, gains[1]);
+    schedule.build(units, frame_len, 1'b0, 0);
+    for (int entry = 0; entry < frame_len; entry++) begin
+      if (schedule.words[0][entry][13:11] == 3'd0) schedule.words[0][entry][15] = 1'b0;
+    end
+    write_schedule(schedule);
+    swap_now();
+    start_run();
+    session_compare = 1'b0;
+    wait_pools(8'h03, 2000, "credit, slot 1 on unit 0");
+
+    // Slot 0 spends the 128 credits it holds, which fills unit 0
     filled_from = samples_out[0];
     send_on[0] = 1'b1;
     send_left[0] = QUEUE_ENTRIES;
@@ -1620,36 +1659,34 @@ module sfb_tb;
     core_clocks(8);
     send_on[0] = 1'b0;
     if (samples_out[0] - filled_from != QUEUE_ENTRIES || pool[0] != 0) begin
-      fail($sformatf("credit: slot 0 sent %0d samples with run at 0 and holds %0d credits, expected %0d and 0",
+      fail($sformatf("credit: slot 0 sent %0d samples into unit 0 and holds %0d credits, expected %0d and 0",
                      samples_out[0] - filled_from, pool[0], QUEUE_ENTRIES));
     end
-    check_error(32'h0, "credit, unit 0 filled with run at 0");
+    check_error(32'h0, "credit, unit 0 filled");
     reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled");
-    disable_slot(0);
-    zero_pool(0);
-    enable_slot(0, 1, 0, 64);
-    reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled and its slot enabled again");
-    send_on[0] = 1'b1;
-    for (int k = 0; k < 8; k++) link_map[k] = 0;
-    start_run();
-    session_compare = 1'b0;
-    core_clocks(600);
-    send_on[0] = 1'b0;
-    note($sformatf("credit: slot 0 received %0d credits and sent %0d samples after it was enabled again",
-                   credits_in[0], samples_out[0]));
-    check_error(ERR_LEAF_FULL, "credit, slot 0 enabled again before unit 0 drained");
-    stop_run();
 
-    // A sample dropped at a full leaf spends its credit in the block's count as well,
-    // so once the switch has spent every credit it holds, one more sample finds none
-    send_on[0] = 1'b1;
-    for (int k = 0; k < 2000 && pool[0] != 0; k++) core_clocks(1);
-    send_on[0] = 1'b0;
+    // Slot 1 holds credits but finds unit 0 full. A sample dropped at a full leaf spends
+    // its credit in the block's count as well, so once the switch has spent every credit
+    // it holds, one more sample finds none.
+    for (int k = 0; k < 8; k++) link_map[k] = 1;
+    send_on[1] = 1'b1;
+    for (int k = 0; k < 2000 && pool[1] != 0; k++) core_clocks(1);
+    send_on[1] = 1'b0;
     core_clocks(8);
-    reg_write(ERROR, ERR_LEAF_FULL);
-    stray_slot = 0;
+    note($sformatf("credit: slot 1 sent %0d samples into the full unit 0", samples_out[1]));
+    check_error(ERR_LEAF_FULL, "credit, slot 1 sends into the full unit 0");
+    stray_slot = 1;
     core_clocks(4);
     check_error(ERR_NO_CREDIT, "credit, a sample after every credit was spent into a full leaf");
+
+    // Enabled again before unit 0 has drained, slot 0 is refused
+    disable_slot(0);
+    zero_pool(0);
+    raw_write(SLOT_CFG, 32'(slot_cfg_word(1, 0, gains[0], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "credit, slot 0 enabled again before unit 0 drained");
+    reg_expect(SLOT_CFG, 32'(slot_cfg_word(1, 0, gains[0], 1'b0)), 32'h07FF_003F,
+               "credit, SLOT_CFG[0] after the refused enable");
+    stop_run();
   endtask
 
   // Second review: forced underflow on wide slots, several legal orders, a lone
@@ -1812,18 +1849,21 @@ module sfb_tb;
     expect_clip(11'h0, 11'h7FF, "clip, full-scale offers while sw_ready was low");
     check_error(32'h0, "clip, full-scale offers while sw_ready was low");
 
-    // Full leaf: every schedule word is invalid after MBIST, so nothing is read. Slot 1
-    // fills unit 1, and enabled again it is granted credits for the full unit.
+    // Full leaf: every schedule word is invalid after MBIST, so nothing is read. Slot 2
+    // is enabled on unit 1 beside slot 1, and its sample meets unit 1 once slot 1 has
+    // filled it.
     for (int s = 0; s < 8; s++) begin
       if (s == 1) continue;
       disable_slot(s);
       zero_pool(s);
     end
+    reg_expect(DRAINED, 32'hFF, 32'hFF, "clip, units drained after MBIST");
+    enable_slot(2, 1, 1, gains[2]);
     fixed_i[1] = 12'd0;
     fixed_q[1] = 12'd0;
     start_run();
     session_compare = 1'b0;
-    wait_pools(8'h02, 2000, "clip, grant for slot 1");
+    wait_pools(8'h06, 2000, "clip, grants for slots 1 and 2");
     for (int k = 0; k < 8; k++) link_map[k] = 1;
     send_left[1] = QUEUE_ENTRIES;
     send_on[1] = 1'b1;
@@ -1831,14 +1871,11 @@ module sfb_tb;
     core_clocks(8);
     send_on[1] = 1'b0;
     check_error(32'h0, "clip, unit 1 filled");
-    disable_slot(1);
-    zero_pool(1);
-    enable_slot(1, 1, 1, gains[1]);
-    for (int k = 0; k < 200 && pool[1] == 0; k++) core_clocks(1);
-    send_left[1] = 1;
-    send_on[1] = 1'b1;
-    send_special(1, 12'd2047, 12'h800, "clip, full leaf");
-    send_on[1] = 1'b0;
+    for (int k = 0; k < 8; k++) link_map[k] = 2;
+    send_left[2] = 1;
+    send_on[2] = 1'b1;
+    send_special(2, 12'd2047, 12'h800, "clip, full leaf");
+    send_on[2] = 1'b0;
     core_clocks(16);
     check_error(ERR_LEAF_FULL, "clip, full-scale sample at a full leaf");
     expect_clip(11'h0, 11'h7FF, "clip, full-scale sample at a full leaf");
@@ -1929,6 +1966,427 @@ module sfb_tb;
     check_error(32'h0, "clip");
   endtask
 
+  // Core reset swept over register accesses: one SLOT_CFG access with core_rst_n low for
+  // three core_clk cycles from `offset` ns after reg_req rises. A write holds after the
+  // reset unless reg_ack had risen before it, and a read returns the reset value unless
+  // reg_ack had risen before it.
+  int sweep_classes[4] = '{default: 0};      // before the request, before reg_ack, reg_ack high, after
+
+  task automatic interrupted_access(input bit write, input int s, input logic [31:0] word, input real offset);
+    logic [7:0] address = SLOT_CFG + 8'(s);
+    logic [31:0] data;
+    realtime request_time;
+    int rises_before;
+    bit acked;
+    int sweep_class;
+
+    if (!write) reg_write(address, word);
+    cfg_edge();
+    request_time = $realtime + 2 * CFG_PERIOD;
+    rises_before = ack_rises;
+    fork
+      begin
+        cfg_edge();
+        cfg_edge();
+        reg_addr = address;
+        reg_we = write;
+        reg_wdata = write ? word : 32'h0;
+        reg_req = 1'b1;
+        cfg_edge();
+        reg_finish(address, data);
+      end
+      begin
+        #(request_time + offset - $realtime);
+        acked = ack_rises != rises_before;
+        sweep_class = offset < 0.0 ? 0 : !acked ? 1 : reg_ack === 1'b1 ? 2 : 3;
+        core_rst_n = 1'b0;
+        core_clocks(3);
+        #1.0;
+        core_rst_n = 1'b1;
+      end
+    join
+    sweep_classes[sweep_class]++;
+    core_clocks(READY_RISE_CYCLES + 2);
+
+    if (write) begin
+      reg_expect(address, acked ? 32'h0 : word, 32'h07FF_003F,
+                 $sformatf("reg_core_reset, write of %08h with the reset %0.1f ns after reg_req", word, offset));
+    end else begin
+      if (data !== (acked ? word : 32'h0)) begin
+        fail($sformatf("reg_core_reset: read with the reset %0.1f ns after reg_req returned %08h, expected %08h",
+                       offset, data, acked ? word : 32'h0));
+      end
+      reg_expect(address, 32'h0, 32'h07FF_003F,
+                 $sformatf("reg_core_reset, SLOT_CFG after a read with the reset %0.1f ns after reg_req", offset));
+    end
+  endtask
+
+  task automatic test_reg_core_reset();
+    logic [31:0] data;
+    realtime started;
+    real span;
+    int trials = 0;
+
+    // Length of an undisturbed access, reg_req rise to reg_ack fall
+    cfg_edge();
+    reg_addr = SLOT_CFG;
+    reg_we = 1'b0;
+    reg_req = 1'b1;
+    started = $realtime;
+    reg_finish(SLOT_CFG, data);
+    while (reg_ack !== 1'b0) #1.0;
+    span = $realtime - started;
+    note($sformatf("reg_core_reset: an access lasts %0.1f ns from reg_req to the fall of reg_ack", span));
+
+    // Offsets end in .5 ns, so the reset never falls on a cfg_clk edge or with a host action
+    for (int write = 1; write >= 0; write--) begin
+      for (real offset = -40.5; offset < span + CFG_PERIOD; offset += 7.0) begin
+        logic [31:0] word;
+        word = 32'(slot_cfg_word(1 << (trials % 3), trials % 8, 1 + (37 * trials) % 2000, 1'b0));
+        interrupted_access(write[0], trials % 8, word, offset);
+        trials++;
+      end
+    end
+    note($sformatf("reg_core_reset: %0d accesses, resets before the request %0d, before reg_ack %0d, with reg_ack high %0d, after %0d",
+                   trials, sweep_classes[0], sweep_classes[1], sweep_classes[2], sweep_classes[3]));
+    foreach (sweep_classes[k]) begin
+      if (sweep_classes[k] < 2) fail($sformatf("bench: reg_core_reset reached case %0d of the sweep only %0d times", k,
+                                               sweep_classes[k]));
+    end
+    check_reset_values(8'h00, "reg_core_reset, after the sweep");
+    check_error(32'h0, "reg_core_reset");
+  endtask
+
+  // Level-2 lag 59 and level-3 lag 63 against the model; level-2 lags 60 to 63 refused
+  task automatic test_lag_limit();
+    int gains[8] = '{64, 90, 40, 64, 120, 64, 30, 64};
+    int lag2[4] = '{59, 0, 59, 31};
+    int lag3[2] = '{63, 17};
+    sfb_schedule schedule = new();
+    logic [15:0] word;
+    int second_entry = -1;
+    int third_entry = -1;
+
+    set_frame(16);
+    schedule.build(widths_8x1, frame_len, 1'b1, 7);
+    for (int entry = 0; entry < frame_len; entry++) begin
+      schedule.words[1][entry][10:5] = 6'(lag2[schedule.words[1][entry][12:11]]);
+      schedule.words[2][entry][10:5] = 6'(lag3[schedule.words[2][entry][11]]);
+    end
+    write_schedule(schedule);
+    swap_now();
+    for (int s = 0; s < 8; s++) enable_slot(s, 1, s, gains[s]);
+    start_run();
+    begin_traffic(8'hFF);
+    traffic_rounds(60);
+
+    // Refused words name another input, so one that was stored would show at the port
+    write_schedule(schedule);
+    for (int lag = 60; lag < 64; lag++) begin
+      reg_write(SCHED_PTR, 32'h205);
+      word = schedule.words[1][5];
+      raw_write(SCHED_DATA, {16'h0, sched_word(1'b1, 1'b0, word[12:11] ^ 2'b01, lag)});
+      check_error(ERR_SCHED_REFUSED, $sformatf("lag_limit, level-2 word with lag %0d", lag));
+      reg_expect(SCHED_PTR, 32'h205, 32'h3FF, $sformatf("lag_limit, SCHED_PTR after a refused lag of %0d", lag));
+    end
+
+    // Entries that hold a level-2 lag of 59 and a level-3 lag of 63, written again, are taken
+    for (int entry = 0; entry < frame_len; entry++) begin
+      if (schedule.words[1][entry][10:5] == 6'd59 && second_entry < 0) second_entry = entry;
+      if (schedule.words[2][entry][10:5] == 6'd63 && third_entry < 0) third_entry = entry;
+    end
+    reg_write(SCHED_PTR, 32'h200 + 32'(second_entry));
+    reg_write(SCHED_DATA, {16'h0, schedule.words[1][second_entry]});
+    reg_expect(SCHED_PTR, 32'h201 + 32'(second_entry), 32'h3FF, "lag_limit, SCHED_PTR after a level-2 lag of 59");
+    reg_write(SCHED_PTR, 32'h300 + 32'(third_entry));
+    reg_write(SCHED_DATA, {16'h0, schedule.words[2][third_entry]});
+    reg_expect(SCHED_PTR, 32'h301 + 32'(third_entry), 32'h3FF, "lag_limit, SCHED_PTR after a level-3 lag of 63");
+    check_error(32'h0, "lag_limit, lags of 59 and 63 written");
+
+    // Swap to the table that was written around the refused words
+    swap_running();
+    traffic_rounds(60);
+    drain_and_stop(8'hFF, 8'hFF, "lag_limit");
+    stop_run();
+    check_error(32'h0, "lag_limit");
+  endtask
+
+  // Enables and moves refused until the units have drained, with full queues behind
+  // stopped slots: slot 3 on unit 7 with slot 4 waiting for it, slot 6 enabled again
+  // on unit 6, four-unit slot 0 stopped one sample into a round, and gain and moves of
+  // running slot 2
+  task automatic test_reenable();
+    int widths[8] = '{4, 1, 2, 1, 1, 1, 1, 1};
+    int bases[8] = '{0, 0, 4, 7, 7, 0, 6, 0};
+    int gains[8] = '{64, 0, 64, 64, 80, 0, 64, 0};
+    bit [7:0] stopped = 8'h49;
+
+    // Slot 2 sends zeros until its gain has changed
+    fixed_on[2] = 1'b1;
+    configure(widths, bases, gains, 8'h4D, 16, 1'b0, 0);
+    start_run();
+    wait_pools(8'h4D, 4000, "reenable, initial grant");
+    reg_write(CTRL, 32'h0);
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
+
+    // With run at 0 slots 0, 3 and 6 spend their grants, which fills their units
+    for (int k = 0; k < 8; k++) link_map[k] = k < 4 ? 0 : k < 6 ? 3 : 6;
+    for (int s = 0; s < 8; s++) send_on[s] = stopped[s];
+    for (int k = 0; k < 2000 && (pool[0] != 0 || pool[3] != 0 || pool[6] != 0); k++) core_clocks(1);
+    for (int s = 0; s < 8; s++) send_on[s] = 1'b0;
+    for (int k = 0; k < 8; k++) link_map[k] = -1;
+    core_clocks(8);
+    check_error(32'h0, "reenable, units filled with run at 0");
+    start_run();
+    start_traffic(8'h4D);
+    wait_started(8'h4D);
+    traffic_rounds(40);
+    check_gaps(8'h4D, "reenable, full queues");
+
+    // Stopped at whole rounds, and slot 0 one zero sample further
+    stop_traffic(stopped);
+    fixed_on[0] = 1'b1;
+    fixed_i[0] = 12'd0;
+    fixed_q[0] = 12'd0;
+    send_left[0] = 1;
+    send_on[0] = 1'b1;
+    build_link_map();
+    for (int k = 0; k < 100 && send_left[0] != 0; k++) core_clocks(1);
+    core_clocks(2);
+    send_on[0] = 1'b0;
+    fixed_on[0] = 1'b0;
+    if (send_left[0] != 0) fail("bench: reenable, slot 0 did not send its extra sample");
+    build_link_map();
+
+    // The switch zeroes the pools of the stopped slots. Credits of their queued samples
+    // still come back to them, and the balance below counts them.
+    for (int s = 0; s < 8; s++) begin
+      if (!stopped[s]) continue;
+      disable_slot(s);
+      pool[s] = 0;
+    end
+    reg_expect(DRAINED, 32'h0, 32'hFF, "reenable, stopped with full queues");
+    raw_write(SLOT_CFG + 8'd4, 32'(slot_cfg_word(1, 7, gains[4], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, slot 4 enabled on unit 7 before it drained");
+    reg_expect(SLOT_CFG + 8'd4, 32'h0, 32'h07FF_003F, "reenable, SLOT_CFG[4] after the refused enable");
+    raw_write(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 6, gains[6], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, slot 6 enabled again before unit 6 drained");
+    reg_expect(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 6, gains[6], 1'b0)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[6] after the refused enable");
+    raw_write(SLOT_CFG, 32'(slot_cfg_word(4, 0, gains[0], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, slot 0 enabled again before units 0 to 3 drained");
+    reg_expect(SLOT_CFG, 32'(slot_cfg_word(4, 0, gains[0], 1'b0)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[0] after the refused enable");
+    pool[0] = 0;
+    pool[3] = 0;
+    pool[6] = 0;
+
+    // Running slot 2 on units 4 and 5: moves are refused, a new gain is taken
+    raw_write(SLOT_CFG + 8'd2, 32'(slot_cfg_word(4, 4, gains[2], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, running slot 2 widened");
+    raw_write(SLOT_CFG + 8'd2, 32'(slot_cfg_word(2, 6, gains[2], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, running slot 2 moved to units 6 and 7");
+    raw_write(SLOT_CFG + 8'd2, 32'(slot_cfg_word(1, 4, gains[2], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, running slot 2 narrowed");
+    reg_expect(SLOT_CFG + 8'd2, 32'(slot_cfg_word(2, 4, gains[2], 1'b1)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[2] after refused moves");
+    reg_write(SLOT_CFG + 8'd2, 32'(slot_cfg_word(2, 4, 100, 1'b1)));
+    check_error(32'h0, "reenable, gain of running slot 2");
+    reg_expect(SLOT_CFG + 8'd2, 32'(slot_cfg_word(2, 4, 100, 1'b1)), 32'h07FF_003F, "reenable, SLOT_CFG[2] after a new gain");
+    slot_gain[2] = 100;
+    slot_stream[2].gain = 100;
+    fixed_on[2] = 1'b0;
+
+    // Every queued sample returns its credit to its own slot, and no more
+    reg_poll(DRAINED, 32'hCF, 32'hCF, 200, "reenable, drain of the stopped slots");
+    core_clocks(16);
+    check_pools_full(stopped, "reenable, after draining");
+    for (int s = 0; s < 8; s++) if (stopped[s]) zero_pool(s);
+
+    // Enabled on drained units, each slot gets its grant and sends at full rate
+    enable_slot(4, 1, 7, gains[4]);
+    enable_slot(6, 1, 6, gains[6]);
+    enable_slot(0, 4, 0, gains[0]);
+    check_error(32'h0, "reenable, enables on drained units");
+    begin_traffic(8'h51);
+    traffic_rounds(60);
+    drain_and_stop(8'h55, 8'hFF, "reenable");
+    stop_run();
+    check_error(32'h0, "reenable");
+  endtask
+
+  // A wide slot whose units level 1 reads out of their fill order, with a switch that
+  // spends every credit in the cycle after it arrives. Level 1 reads node 1 first and
+  // unit 0 last in every round. Widths 4, 2 and 8 in turn.
+  task automatic test_wide_credit();
+    int case_widths[3] = '{4, 2, 8};
+    int case_gains[3] = '{64, 90, 40};
+    int nodes[4] = '{1, 2, 3, 0};
+
+    foreach (case_widths[c]) begin
+      int width = case_widths[c];
+      int widths[8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+      sfb_schedule schedule = new();
+      string what;
+      what = $sformatf("wide_credit, width %0d", width);
+
+      for (int u = 0; u < width; u++) widths[u] = width;
+      set_frame(8);
+      schedule.build(widths, frame_len, 1'b0, 0);
+      for (int pair = 0; pair < 4; pair++) begin
+        for (int k = 0; k < 2; k++) begin
+          int child = 2 * nodes[pair] + (nodes[pair] == 0 ? 1 - k : k);
+          schedule.words[0][2 * pair + k] = sched_word(1'b1, widths[2 * nodes[pair]] >= 2, child, 0);
+        end
+      end
+      write_schedule(schedule);
+      swap_now();
+      enable_slot(0, width, 0, case_gains[c]);
+      start_run();
+      for (int k = 0; k < 8; k++) link_map[k] = 0;
+      send_on[0] = 1'b1;
+      wait_started(8'h01);
+      traffic_rounds(50);
+      check_error(32'h0, {what, ", credits spent at once"});
+      traffic_rounds(30);
+
+      // A switch that keeps only four credits a unit in use must still keep the slot
+      // fed once the queues have come down to that level
+      reserve[0] = capacity[0] - 4 * width;
+      for (int k = 0; k < 400 && pool[0] <= reserve[0]; k++) traffic_rounds(1);
+      traffic_rounds(20);
+      for (int s = 0; s < 8; s++) credit_gap_max[s] = 0;
+      credit_gap_watch = 1'b1;
+      traffic_rounds(60);
+      credit_gap_watch = 1'b0;
+      note($sformatf("%s: longest gap between credits %0d cycles", what, credit_gap_max[0]));
+      if (credit_gap_max[0] > ROUND_CYCLES + 4) fail($sformatf("%s: %0d cycles without a credit", what, credit_gap_max[0]));
+      check_gaps(8'h01, what);
+
+      stop_traffic(8'h01);
+      reg_poll(DRAINED, 32'hFF, 32'hFF, 100, {what, ", drain"});
+      core_clocks(16);
+      check_pools_full(8'h01, {what, ", after draining"});
+      stop_run();
+      check_error(32'h0, what);
+      disable_slot(0);
+      zero_pool(0);
+    end
+  endtask
+
+  // Search for the number of reads that each slot made before a restart. The session
+  // after it must match the model for one count, counted from the stop's ROUND value.
+  task automatic compare_restart(input int reads_before[8], input int table_set, input bit [7:0] slots,
+                                 input string what, output int best_shift);
+    int best = -1;
+    best_shift = 0;
+    for (int shift = -4; shift <= 4; shift++) begin
+      sfb_model model = new();
+      logic [31:0] expected[$];
+      int mismatches = 0;
+      model.frame_len = frame_len;
+      model.add_tables(table_mem[table_set]);
+      for (int s = 0; s < 8; s++) begin
+        sfb_stream stream;
+        int from;
+        if (!slots[s]) continue;
+        stream = new(s, slot_width[s], slot_base[s], slot_gain[s]);
+        stream.start_round = 0;
+        from = (reads_before[s] + shift) * slot_width[s];
+        for (int k = from; k < slot_stream[s].data.size(); k++) stream.data.push_back(slot_stream[s].data[k]);
+        model.streams.push_back(stream);
+      end
+      model.run(captured.size(), expected);
+      for (int n = compare_from; n < captured.size(); n++) begin
+        if (captured[n] !== expected[n]) mismatches++;
+        if (captured_sof[n] != ((n % frame_len) == 0)) mismatches++;
+      end
+      if (best < 0 || mismatches < best) begin
+        best = mismatches;
+        best_shift = shift;
+      end
+    end
+    note($sformatf("%s: %0d outputs, %0d compared from %0d, %0d mismatches at the best count of reads (shift %0d)",
+                   what, captured.size(), captured.size() - compare_from, compare_from, best, best_shift));
+    if (captured.size() - compare_from < 512) fail($sformatf("bench: %s: only %0d outputs compared", what,
+                                                              captured.size() - compare_from));
+    if (best != 0) fail($sformatf("%s: %0d outputs differ from the model for every count of reads before the restart",
+                                  what, best));
+    compared_total += captured.size() - compare_from;
+  endtask
+
+  // Run cleared with a swap pending, and in the same write as a swap, with a two-unit and
+  // a four-unit slot in forward mode. The restarted sessions start with the filter state
+  // of the last, so their first 64 rounds are not compared.
+  task automatic test_stop_swap();
+    int widths[8] = '{2, 1, 1, 4, 1, 1, 1, 1};
+    int bases[8] = '{0, 2, 3, 4, 0, 0, 0, 0};
+    int gains[8] = '{64, 80, 50, 70, 0, 0, 0, 0};
+    int units[8];
+    int reads_before[8];
+    int shift;
+    logic [31:0] data;
+    longint stop_cycle;
+
+    configure(widths, bases, gains, 8'h0F, 256, 1'b0, 0);
+    unit_widths_of(widths, bases, 8'h0F, units);
+    start_run();
+    begin_traffic(8'h0F);
+    traffic_rounds(40);
+
+    // CTRL = 3 early in a frame, run cleared about 50 cycles later
+    load_schedule(units, 1'b1, 11);
+    for (int k = 0; k < 40; k++) begin
+      reg_read(ROUND, data);
+      if (data[4:0] <= 5'd8) break;
+      core_clocks(8 * (32 - data[4:0]));
+    end
+    raw_write(CTRL, CTRL_RUN | CTRL_SWAP);
+    stop_cycle = cycle + 50;
+    reg_expect(CTRL, CTRL_RUN | CTRL_SWAP, 32'h7, "stop_swap, swap pending while running");
+    while (cycle < stop_cycle) core_clocks(1);
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, 32'h7, "stop_swap, run cleared with a swap pending");
+    active_table = 1 - active_table;
+    reg_expect(STATUS, 32'(active_table), 32'h1, "stop_swap, STATUS.active after run was cleared");
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
+    reg_read(ROUND, data);
+    for (int s = 0; s < 8; s++) reads_before[s] = slot_stream[s] == null ? 0 : int'(data[15:0]) - slot_stream[s].start_round;
+
+    // Restart on table b
+    start_run();
+    session_compare = 1'b0;
+    compare_from = DRAIN_ROUNDS * ROUND_CYCLES;
+    traffic_rounds(150);
+
+    // Stop and swap in one write
+    load_schedule(units, 1'b1, 23);
+    for (int k = 0; k < 40; k++) begin
+      reg_read(ROUND, data);
+      if (data[4:0] <= 5'd8) break;
+      core_clocks(8 * (32 - data[4:0]));
+    end
+    reg_write(CTRL, CTRL_SWAP);
+    reg_expect(CTRL, 32'h0, 32'h7, "stop_swap, run cleared and swap in one write");
+    reg_expect(STATUS, 32'(1 - active_table), 32'h1, "stop_swap, STATUS.active after a stop and swap");
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
+    compare_restart(reads_before, active_table, 8'h0F, "stop_swap, after a stop with a swap pending", shift);
+    active_table = 1 - active_table;
+    reg_read(ROUND, data);
+    for (int s = 0; s < 8; s++) reads_before[s] += shift + int'(data[15:0]);
+
+    // Restart on the third table
+    start_run();
+    session_compare = 1'b0;
+    compare_from = DRAIN_ROUNDS * ROUND_CYCLES;
+    traffic_rounds(120);
+    drain_and_stop(8'h0F, 8'hFF, "stop_swap");
+    reg_write(CTRL, 32'h0);
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
+    compare_restart(reads_before, active_table, 8'h0F, "stop_swap, after a stop and swap in one write", shift);
+    check_error(32'h0, "stop_swap");
+  endtask
+
   // The scoreboard against the model's vectors
   logic [31:0] vector[VECTOR_WORDS];
 
@@ -2013,10 +2471,36 @@ module sfb_tb;
 
   real watchdog_ns = 4.0e6;
 
+  // +test takes one test or several separated by commas, each from a full reset
+  string test_list[$];
+
   initial begin
+    string names;
     $timeformat(-9, 1, "", 0);
-    void'($value$plusargs("test=%s", test_name));
+    names = test_name;
+    void'($value$plusargs("test=%s", names));
     void'($value$plusargs("rounds=%d", workload_rounds));
+    test_list.push_back("");
+    for (int k = 0; k < names.len(); k++) begin
+      if (names[k] == ",") test_list.push_back("");
+      else test_list[test_list.size() - 1] = {test_list[test_list.size() - 1], names.substr(k, k)};
+    end
+    foreach (test_list[k]) begin
+      test_name = test_list[k];
+      if (k > 0) begin
+        close_session("end of test");
+        note($sformatf("next test %s", test_name));
+      end
+      run_test();
+    end
+    close_session("end of test");
+    note($sformatf("%0d outputs compared, %0d credits seen", compared_total, credit_total));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  task automatic run_test();
     reset_all();
     case (test_name)
       "workload": test_workload();
@@ -2031,17 +2515,19 @@ module sfb_tb;
       "review": test_review();
       "model": test_model();
       "clip": test_clip();
+      "reg_core_reset": test_reg_core_reset();
+      "lag_limit": test_lag_limit();
+      "reenable": test_reenable();
+      "wide_credit": test_wide_credit();
+      "stop_swap": test_stop_swap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    close_session("end of test");
-    note($sformatf("%0d outputs compared, %0d credits seen", compared_total, credit_total));
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", errors);
-    $finish;
-  end
+  endtask
 
+  // The watchdog allows each test of the run its own 4 ms
   initial begin
-    #(watchdog_ns);
+    #1.0;
+    #(watchdog_ns * test_list.size() - 1.0);
     fail("watchdog");
     $display("BENCH FAIL watchdog");
     $finish;
