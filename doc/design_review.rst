@@ -344,7 +344,8 @@ form of the mends.
        reset synchroniser on cfg_clk. The request level is cleared only by
        the cfg reset, so the access is done once after the core reset.
      - ``+test=reg_core_reset`` (core reset swept over whole reads and
-       writes)
+       writes, with a host that lowers reg_req at once and one that holds
+       it)
    * - MR-2
      - A level-2 word with a lag of 60 to 63 reads an entry of its 64-entry
        input that level 1 has already written again.
@@ -360,7 +361,7 @@ form of the mends.
      - high
      - An enabling SLOT_CFG write is refused with ERROR.ctrl_refused unless
        its units are drained (widened by MR-6 to MR-8).
-     - ``+test=reenable``
+     - ``+test=reenable`` (slots 4, 6 and 0 enabled on full units)
    * - MR-4
      - A four-unit slot whose units level 1 reads in another order than
        bitrev fill order: a credit of a unit read early funds a sample for
@@ -386,7 +387,7 @@ form of the mends.
        switch keeps 255 credits for 128 entries.
      - high
      - A write that keeps enable at 1 and changes width or base is refused.
-     - ``+test=reenable``
+     - ``+test=reenable`` (drained slot 2 narrowed)
    * - MR-7
      - A stopped slot still owns an undrained unit, has its base changed
        while disabled, and is enabled on drained units elsewhere. The old
@@ -394,7 +395,8 @@ form of the mends.
      - high
      - An enabling write is refused while any unit the slot still owns is
        not drained (ingress reports this per slot).
-     - ``+test=reenable``
+     - ``+test=reenable`` (slot 6 moved to unit 7 while unit 6 holds its
+       samples)
    * - MR-8
      - A slot is enabled on a drained unit inside another enabled slot's
        range, or on the units of a stopped slot that still holds credits.
@@ -403,7 +405,7 @@ form of the mends.
      - An enabling write is refused while a unit of its range lies in
        another enabled slot's range. The switch zeroes a stopped slot's
        pool before any slot is enabled on its units.
-     - ``+test=reenable``
+     - ``+test=reenable`` (slot 1 enabled on unit 6 of slot 6)
    * - MR-9
      - The documents said an enable was checked against the slot's units
        "before and after" the write, which for a disabled slot named the
@@ -411,7 +413,7 @@ form of the mends.
      - low
      - The rule now names the new range and the units the slot still owns,
        and the RTL never checked a disabled slot's old range.
-     - ``+test=reenable``
+     - ``+test=reenable`` (one-write enables of slots 4, 6 and 0)
    * - MR-10
      - A slot disabled while its grant is being sent and enabled again
        before the rest is sent: the documents did not say whether the rest
@@ -419,7 +421,8 @@ form of the mends.
      - medium
      - Disabling a slot cancels the part of its grant not yet sent, and a
        new grant replaces any part not yet sent, as the RTL did. Now stated.
-     - ``+test=credit`` (grant on enable)
+     - ``+test=credit`` (grant on enable); ``+test=wide_credit`` (grant
+       cancelled by a disable with run at 0)
    * - MR-11
      - A core reset clears reg_ack without a cfg_clk edge, inside the host's
        16 ns output window, so a host capture flop can go metastable.
@@ -436,7 +439,8 @@ form of the mends.
      - medium
      - A request that the host drops before its acknowledge is abandoned,
        and a new request waits until the core's acknowledge has fallen.
-     - ``+test=reg_core_reset``
+     - ``+test=reg_core_reset`` (host that holds reg_req, request dropped
+       during a core reset)
    * - MR-13
      - Lag 59 at level 2 is exact only for some pipeline latencies. With
        level-1 node c in cycles 0 and 1 and level 2 reading input c in
@@ -444,7 +448,7 @@ form of the mends.
      - low
      - Level-2 lags above 31 are refused, which holds for every order. The
        largest lag a slot needs is 9, at 19 taps.
-     - ``+test=lag_limit``
+     - ``+test=lag_limit`` (that order with lag 31, lags 32 to 63 refused)
    * - MR-14
      - A CTRL write that clears run and starts MBIST while run is 1, and one
        that sets run and requests a swap while run is 0, had no outcome in
@@ -452,7 +456,8 @@ form of the mends.
      - low
      - Stated: the first is refused with ERROR.ctrl_refused, the second
        swaps at t = 0, as the RTL does.
-     - ``+test=stop_swap`` (run and swap together)
+     - ``+test=stop_swap`` (run and swap together, run cleared with MBIST
+       start)
    * - MR-15
      - A legal schedule may give one unit of a wide slot a valid level-1
        word and the other an invalid one, so their reads drift apart and a

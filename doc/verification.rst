@@ -203,48 +203,72 @@ run                       what it checks                                        
                           keeps it, each with an access in the first cycle after;
                           reads while running, bits 31:11 read 0, a read does
                           not clear. Every CLIP read is compared with the model.
-``+test=reg_core_reset``  core reset (3 core_clk cycles) swept in 7 ns steps over a   DR-3
-                          SLOT_CFG write and a SLOT_CFG read holding a non-zero
-                          word, from 40.5 ns before reg_req rises until one
-                          cfg_clk period after reg_ack falls, with cfg_rst_n high.
-                          No reg_ack while core_rst_n is low, no access hangs. A
-                          write whose reg_ack had not risen when the reset fell
-                          holds afterwards, and one acknowledged before it is
-                          lost. A read returns 0 unless its reg_ack rose before
-                          the reset fell, and then the word read before it. The
-                          sweep must reach each case (before the request, before
-                          reg_ack, reg_ack high, after) at least twice.
-``+test=lag_limit``       level-2 lags of 59 and 31 and level-3 lags of 63 and 17     level-2 lag limit
-                          in a shuffled 8x1 schedule, against the model; SCHED_DATA
-                          writes of level-2 words with lags 60 to 63 refused with
-                          ERROR.sched_refused and SCHED_PTR unchanged; the shadow
-                          table around them is swapped in while running and
-                          compared; words with lags 59 and 63 written again are
-                          taken.
+``+test=reg_core_reset``  core reset (3 core_clk cycles) swept in 7 ns steps over a   DR-3, MR-1,
+                          SLOT_CFG write and a SLOT_CFG read holding a non-zero       MR-12
+                          word, from 40.5 ns before reg_req rises until after
+                          reg_ack falls, with cfg_rst_n high. The sweep runs
+                          twice, with a host that lowers reg_req as soon as it
+                          sees reg_ack and with one that holds reg_req for three
+                          cfg_clk edges of reg_ack high. No reg_ack while
+                          core_rst_n is low, no access hangs. An access is done
+                          on the reset register file (a write holds afterwards,
+                          a read returns 0) unless its reg_ack rose before the
+                          reset and reg_req was low at the first cfg_clk edge
+                          after the reset fell. Then a write is lost and a read
+                          returns the word read before. The sweep must reach
+                          each case (before the request, before reg_ack, reg_ack
+                          high, after) at least twice and redo at least four
+                          acknowledged accesses. Last, a write request raised
+                          during a core reset and dropped before it ends gets
+                          no reg_ack, and the next write is taken and reads
+                          back.
+``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
+                          and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
+                          first in an 8x1 schedule with level-1 node 3 in cycles
+                          0 and 1 and level 2 reading input 3 in cycle 3 of every
+                          round, then in a shuffled one. SCHED_DATA writes of
+                          level-2 words with every lag from 32 to 63 are refused
+                          with ERROR.sched_refused and SCHED_PTR unchanged; the
+                          shuffled shadow table around them is swapped in while
+                          running and compared; words with lags 31 and 63
+                          written again are taken.
 ``+test=reenable``        slots 0 (four units), 3 and 6 fill their units with run     SLOT_CFG refusal,
-                          at 0 and stream at full rate. Stopped (slot 0 one zero      credit ownership
-                          sample into a round) and disabled, with their pools
+                          at 0 and stream at full rate. Stopped (slot 0 one zero      credit ownership,
+                          sample into a round) and disabled, with their pools         MR-3, MR-6 to MR-9
                           zeroed, enabling slot 4 on unit 7, slot 6 again and slot
                           0 again is refused, SLOT_CFG unchanged. Widening,
                           moving and narrowing running slot 2 is refused, a new
                           gain is taken and used. Every queued sample returns its
                           credit to its own slot and no more. Enabled on drained
                           units, slots 0, 4 and 6 get their grants and run against
-                          the model.
-``+test=wide_credit``     one slot of width 4, 2 and 8 on unit 0 up, FRAME_LEN 8,     grant of 127·w + 1
-                          level 1 reading node 1 first and units 1, 0 last; the
+                          the model. Once all units have drained, narrowing
+                          enabled slot 2 to one unit and enabling slot 1 on unit
+                          6 of slot 6 are refused. Slot 6 is stopped with samples
+                          in unit 6 and run cleared, moved to unit 7 while
+                          disabled (after slot 4 is disabled), and enabling it
+                          there is refused until unit 6 has drained with run set
+                          again, then taken with a full grant.
+``+test=wide_credit``     one slot of width 4, 2 and 8 on unit 0 up, FRAME_LEN 8,     grant of 127·w + 1,
+                          level 1 reading node 1 first and units 1, 0 last; the       MR-4, MR-10
                           switch spends each credit in the cycle after it arrives.
                           No ERROR after 50 rounds and at the end, every output
                           compared; then four credits a unit in use, no
                           underflow and no gap between credits above 12 cycles.
-``+test=stop_swap``       widths 2, 1, 1, 4 in forward mode, FRAME_LEN 256. CTRL =    swap at a stop
-                          3 early in a frame (CTRL reads 3), CTRL = 0 about 50
+                          Last, an eight-unit slot enabled and disabled with run
+                          at 0 sends none of its grant once run is set.
+``+test=stop_swap``       widths 2, 1, 1, 4 in forward mode, FRAME_LEN 256. CTRL =    swap at a stop,
+                          3 early in a frame (CTRL reads 3), CTRL = 0 about 50        MR-5, MR-14
                           cycles later, then CTRL = 1 on the shuffled table; later
                           CTRL = 2 and CTRL = 1 on a third order. CTRL.swap clear
-                          and STATUS.active changed after each stop. Each
-                          restarted session, from its 65th round, must match the
-                          model for one count of reads before the restart, within
-                          four rounds of the stop's ROUND value.
+                          and STATUS.active changed after each stop. These two
+                          restarted sessions, from their 65th round, must match
+                          the model for one count of reads before the restart,
+                          within four rounds of the stop's ROUND value. Then, on
+                          a fourth order with run at 0, CTRL = 3: within the first
+                          frame CTRL reads 1 and STATUS.active has changed (that
+                          session is not compared). After a drain, CTRL = 4 while
+                          running clears run, MBIST stays idle and
+                          ERROR.ctrl_refused is set.
 ========================  ==========================================================  ==================
 
 The bench of ECO 1 misses one mutant made for it: a clear that wins over a
@@ -303,9 +327,11 @@ Not checked
 - The exact latencies: the cycle of a leaf read is not visible, so the 4-cycle
   credit bound is checked only through a slot's longest gap between credits
   and through full rate with four credits a unit.
-- Whether two enabled slots may cover one unit. The specification neither
-  allows nor forbids it, and the credit and clip runs use it to bring a sample
-  that holds a credit to a full leaf queue.
+- ERROR.leaf_full. The credit and clip runs bring a sample that holds a
+  credit to a full leaf queue by enabling a second slot on a unit that an
+  enabled slot covers. The specification refuses that enable (Requests that
+  meet), so both runs fail at that step until they reach a full leaf in
+  another way.
 - Which read a restarted session starts from. The stop_swap run searches
   nine counts around the stop's ROUND value, so a loss or repeat of a whole
   round of a slot at a stop, alike on all its units, would pass.

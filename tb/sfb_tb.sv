@@ -1967,17 +1967,23 @@ module sfb_tb;
   endtask
 
   // Core reset swept over register accesses: one SLOT_CFG access with core_rst_n low for
-  // three core_clk cycles from `offset` ns after reg_req rises. A write holds after the
-  // reset unless reg_ack had risen before it, and a read returns the reset value unless
-  // reg_ack had risen before it.
+  // three core_clk cycles from `offset` ns after reg_req rises. The access is done on the
+  // reset register file unless reg_ack had risen before the reset and reg_req was already
+  // low at the first cfg_clk edge after it. The slow host holds reg_req for three cfg_clk
+  // edges of reg_ack high, so its resets often land while both are high.
   int sweep_classes[4] = '{default: 0};      // before the request, before reg_ack, reg_ack high, after
+  int redone_count = 0;
+  localparam int SLOW_HOST_EDGES = 3;
 
-  task automatic interrupted_access(input bit write, input int s, input logic [31:0] word, input real offset);
+  task automatic interrupted_access(input bit write, input int s, input logic [31:0] word, input real offset,
+                                    input bit slow_host);
     logic [7:0] address = SLOT_CFG + 8'(s);
     logic [31:0] data;
     realtime request_time;
     int rises_before;
     bit acked;
+    bit request_held;
+    bit done_after;
     int sweep_class;
 
     if (!write) reg_write(address, word);
@@ -1993,6 +1999,20 @@ module sfb_tb;
         reg_wdata = write ? word : 32'h0;
         reg_req = 1'b1;
         cfg_edge();
+        if (slow_host) begin
+          int high_edges = 0;
+          int waited = 0;
+          while (high_edges < SLOW_HOST_EDGES) begin
+            cfg_edge();
+            high_edges = reg_ack === 1'b1 ? high_edges + 1 : 0;
+            waited++;
+            if (waited > ACCESS_TIMEOUT) begin
+              fail($sformatf("no reg_ack for the access to 0x%02h", address));
+              $display("BENCH FAIL register port hung");
+              $finish;
+            end
+          end
+        end
         reg_finish(address, data);
       end
       begin
@@ -2000,21 +2020,32 @@ module sfb_tb;
         acked = ack_rises != rises_before;
         sweep_class = offset < 0.0 ? 0 : !acked ? 1 : reg_ack === 1'b1 ? 2 : 3;
         core_rst_n = 1'b0;
-        core_clocks(3);
-        #1.0;
-        core_rst_n = 1'b1;
+        fork
+          begin
+            @(posedge cfg_clk);
+            request_held = reg_req;
+          end
+          begin
+            core_clocks(3);
+            #1.0;
+            core_rst_n = 1'b1;
+          end
+        join
       end
     join
     sweep_classes[sweep_class]++;
+    done_after = !acked || request_held;
+    if (acked && request_held) redone_count++;
     core_clocks(READY_RISE_CYCLES + 2);
 
     if (write) begin
-      reg_expect(address, acked ? 32'h0 : word, 32'h07FF_003F,
-                 $sformatf("reg_core_reset, write of %08h with the reset %0.1f ns after reg_req", word, offset));
+      reg_expect(address, done_after ? word : 32'h0, 32'h07FF_003F,
+                 $sformatf("reg_core_reset, write of %08h with the reset %0.1f ns after reg_req%s", word, offset,
+                           slow_host ? ", slow host" : ""));
     end else begin
-      if (data !== (acked ? word : 32'h0)) begin
-        fail($sformatf("reg_core_reset: read with the reset %0.1f ns after reg_req returned %08h, expected %08h",
-                       offset, data, acked ? word : 32'h0));
+      if (data !== (done_after ? 32'h0 : word)) begin
+        fail($sformatf("reg_core_reset: read with the reset %0.1f ns after reg_req%s returned %08h, expected %08h",
+                       offset, slow_host ? ", slow host" : "", data, done_after ? 32'h0 : word));
       end
       reg_expect(address, 32'h0, 32'h07FF_003F,
                  $sformatf("reg_core_reset, SLOT_CFG after a read with the reset %0.1f ns after reg_req", offset));
@@ -2039,41 +2070,84 @@ module sfb_tb;
     note($sformatf("reg_core_reset: an access lasts %0.1f ns from reg_req to the fall of reg_ack", span));
 
     // Offsets end in .5 ns, so the reset never falls on a cfg_clk edge or with a host action
-    for (int write = 1; write >= 0; write--) begin
-      for (real offset = -40.5; offset < span + CFG_PERIOD; offset += 7.0) begin
-        logic [31:0] word;
-        word = 32'(slot_cfg_word(1 << (trials % 3), trials % 8, 1 + (37 * trials) % 2000, 1'b0));
-        interrupted_access(write[0], trials % 8, word, offset);
-        trials++;
+    for (int slow_host = 0; slow_host < 2; slow_host++) begin
+      for (int write = 1; write >= 0; write--) begin
+        for (real offset = -40.5; offset < span + (slow_host + 1) * CFG_PERIOD * SLOW_HOST_EDGES; offset += 7.0) begin
+          logic [31:0] word;
+          word = 32'(slot_cfg_word(1 << (trials % 3), trials % 8, 1 + (37 * trials) % 2000, 1'b0));
+          interrupted_access(write[0], trials % 8, word, offset, slow_host[0]);
+          trials++;
+        end
       end
     end
-    note($sformatf("reg_core_reset: %0d accesses, resets before the request %0d, before reg_ack %0d, with reg_ack high %0d, after %0d",
-                   trials, sweep_classes[0], sweep_classes[1], sweep_classes[2], sweep_classes[3]));
+    note($sformatf("reg_core_reset: %0d accesses, resets before the request %0d, before reg_ack %0d, with reg_ack high %0d, after %0d, redone after reg_ack %0d",
+                   trials, sweep_classes[0], sweep_classes[1], sweep_classes[2], sweep_classes[3], redone_count));
     foreach (sweep_classes[k]) begin
       if (sweep_classes[k] < 2) fail($sformatf("bench: reg_core_reset reached case %0d of the sweep only %0d times", k,
                                                sweep_classes[k]));
     end
+    if (redone_count < 4) fail($sformatf("bench: reg_core_reset redid only %0d accesses after reg_ack", redone_count));
+
+    // Request dropped before its acknowledge while the core is in reset. It is abandoned,
+    // so nothing is acknowledged without a request and the next access gets its own.
+    cfg_edge();
+    core_rst_n = 1'b0;
+    reg_addr = SLOT_CFG + 8'd1;
+    reg_we = 1'b1;
+    reg_wdata = 32'(slot_cfg_word(2, 2, 333, 1'b0));
+    reg_req = 1'b1;
+    cfg_clocks(4);
+    #1.0;
+    reg_req = 1'b0;
+    cfg_clocks(2);
+    #1.0;
+    core_rst_n = 1'b1;
+    core_clocks(READY_RISE_CYCLES + 2);
+    for (int k = 0; k < 12; k++) begin
+      cfg_edge();
+      if (reg_ack !== 1'b0) fail("reg_core_reset: reg_ack rose for a request dropped before its acknowledge");
+    end
+    reg_write(SLOT_CFG + 8'd3, 32'(slot_cfg_word(4, 4, 555, 1'b0)));
+    reg_expect(SLOT_CFG + 8'd3, 32'(slot_cfg_word(4, 4, 555, 1'b0)), 32'h07FF_003F,
+               "reg_core_reset, access after a dropped request");
+    reg_write(SLOT_CFG + 8'd1, 32'h0);
+    reg_write(SLOT_CFG + 8'd3, 32'h0);
     check_reset_values(8'h00, "reg_core_reset, after the sweep");
     check_error(32'h0, "reg_core_reset");
   endtask
 
-  // Level-2 lag 59 and level-3 lag 63 against the model; level-2 lags 60 to 63 refused
+  // Level-2 lag 31 and level-3 lag 63 against the model, first with level-1 node 3 in
+  // cycles 0 and 1 of every round and level 2 reading input 3 in cycle 3, then in shuffled
+  // orders. Level-2 lags of 32 to 63 are refused.
   task automatic test_lag_limit();
     int gains[8] = '{64, 90, 40, 64, 120, 64, 30, 64};
-    int lag2[4] = '{59, 0, 59, 31};
+    int lag2[4] = '{31, 0, 17, 31};
     int lag3[2] = '{63, 17};
+    sfb_schedule tight = new();
     sfb_schedule schedule = new();
     logic [15:0] word;
+    logic [15:0] held;
     int second_entry = -1;
     int third_entry = -1;
 
+    // Node 0 and node 3 trade places at level 1, level 2 stays in input order
     set_frame(16);
-    schedule.build(widths_8x1, frame_len, 1'b1, 7);
-    for (int entry = 0; entry < frame_len; entry++) begin
-      schedule.words[1][entry][10:5] = 6'(lag2[schedule.words[1][entry][12:11]]);
-      schedule.words[2][entry][10:5] = 6'(lag3[schedule.words[2][entry][11]]);
+    tight.build(widths_8x1, frame_len, 1'b0, 0);
+    for (int entry = 0; entry < frame_len; entry += ROUND_CYCLES) begin
+      for (int k = 0; k < 2; k++) begin
+        held = tight.words[0][entry + k];
+        tight.words[0][entry + k] = tight.words[0][entry + 6 + k];
+        tight.words[0][entry + 6 + k] = held;
+      end
     end
-    write_schedule(schedule);
+    for (int entry = 0; entry < frame_len; entry++) begin
+      tight.words[1][entry][10:5] = 6'(lag2[tight.words[1][entry][12:11]]);
+      tight.words[2][entry][10:5] = 6'(lag3[tight.words[2][entry][11]]);
+    end
+    if (tight.words[0][0][13:12] != 2'd3 || tight.words[0][1][13:12] != 2'd3 || tight.words[1][3][12:11] != 2'd3) begin
+      fail("bench: lag_limit, the first table does not have node 3 in cycles 0, 1 and 3");
+    end
+    write_schedule(tight);
     swap_now();
     for (int s = 0; s < 8; s++) enable_slot(s, 1, s, gains[s]);
     start_run();
@@ -2081,8 +2155,13 @@ module sfb_tb;
     traffic_rounds(60);
 
     // Refused words name another input, so one that was stored would show at the port
+    schedule.build(widths_8x1, frame_len, 1'b1, 7);
+    for (int entry = 0; entry < frame_len; entry++) begin
+      schedule.words[1][entry][10:5] = 6'(lag2[schedule.words[1][entry][12:11]]);
+      schedule.words[2][entry][10:5] = 6'(lag3[schedule.words[2][entry][11]]);
+    end
     write_schedule(schedule);
-    for (int lag = 60; lag < 64; lag++) begin
+    for (int lag = 32; lag < 64; lag++) begin
       reg_write(SCHED_PTR, 32'h205);
       word = schedule.words[1][5];
       raw_write(SCHED_DATA, {16'h0, sched_word(1'b1, 1'b0, word[12:11] ^ 2'b01, lag)});
@@ -2090,18 +2169,18 @@ module sfb_tb;
       reg_expect(SCHED_PTR, 32'h205, 32'h3FF, $sformatf("lag_limit, SCHED_PTR after a refused lag of %0d", lag));
     end
 
-    // Entries that hold a level-2 lag of 59 and a level-3 lag of 63, written again, are taken
+    // Entries that hold a level-2 lag of 31 and a level-3 lag of 63, written again, are taken
     for (int entry = 0; entry < frame_len; entry++) begin
-      if (schedule.words[1][entry][10:5] == 6'd59 && second_entry < 0) second_entry = entry;
+      if (schedule.words[1][entry][10:5] == 6'd31 && second_entry < 0) second_entry = entry;
       if (schedule.words[2][entry][10:5] == 6'd63 && third_entry < 0) third_entry = entry;
     end
     reg_write(SCHED_PTR, 32'h200 + 32'(second_entry));
     reg_write(SCHED_DATA, {16'h0, schedule.words[1][second_entry]});
-    reg_expect(SCHED_PTR, 32'h201 + 32'(second_entry), 32'h3FF, "lag_limit, SCHED_PTR after a level-2 lag of 59");
+    reg_expect(SCHED_PTR, 32'h201 + 32'(second_entry), 32'h3FF, "lag_limit, SCHED_PTR after a level-2 lag of 31");
     reg_write(SCHED_PTR, 32'h300 + 32'(third_entry));
     reg_write(SCHED_DATA, {16'h0, schedule.words[2][third_entry]});
     reg_expect(SCHED_PTR, 32'h301 + 32'(third_entry), 32'h3FF, "lag_limit, SCHED_PTR after a level-3 lag of 63");
-    check_error(32'h0, "lag_limit, lags of 59 and 63 written");
+    check_error(32'h0, "lag_limit, lags of 31 and 63 written");
 
     // Swap to the table that was written around the refused words
     swap_running();
@@ -2211,6 +2290,57 @@ module sfb_tb;
     begin_traffic(8'h51);
     traffic_rounds(60);
     drain_and_stop(8'h55, 8'hFF, "reenable");
+
+    // Drained two-unit slot 2 narrowed while enabled
+    raw_write(SLOT_CFG + 8'd2, 32'(slot_cfg_word(1, 4, 100, 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, drained slot 2 narrowed while enabled");
+    reg_expect(SLOT_CFG + 8'd2, 32'(slot_cfg_word(2, 4, 100, 1'b1)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[2] after the refused narrowing");
+
+    // Slot 1 enabled on drained unit 6, which slot 6 covers
+    raw_write(SLOT_CFG + 8'd1, 32'(slot_cfg_word(1, 6, 64, 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, slot 1 enabled inside the range of slot 6");
+    reg_expect(SLOT_CFG + 8'd1, 32'h0, 32'h07FF_003F, "reenable, SLOT_CFG[1] after the refused enable");
+
+    // Slot 6 puts four samples in unit 6 with run at 0, so the unit stays undrained
+    stop_run();
+    for (int k = 0; k < 8; k++) link_map[k] = 6;
+    send_left[6] = 4;
+    send_on[6] = 1'b1;
+    for (int k = 0; k < 100 && send_left[6] != 0; k++) core_clocks(1);
+    core_clocks(2);
+    send_on[6] = 1'b0;
+    if (send_left[6] != 0) fail("bench: reenable, slot 6 did not send its four samples");
+    for (int k = 0; k < 8; k++) link_map[k] = -1;
+    disable_slot(6);
+    pool[6] = 0;
+    reg_expect(DRAINED, 32'h0, 32'h40, "reenable, unit 6 after slot 6 stopped");
+
+    // Moved to unit 7 while disabled, then enabled there after slot 4 leaves it
+    disable_slot(4);
+    zero_pool(4);
+    reg_write(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 7, gains[6], 1'b0)));
+    check_error(32'h0, "reenable, disabled slot 6 moved to unit 7");
+    reg_expect(DRAINED, 32'h80, 32'hC0, "reenable, units 6 and 7 before slot 6 is enabled");
+    raw_write(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 7, gains[6], 1'b1)));
+    check_error(ERR_CTRL_REFUSED, "reenable, slot 6 enabled on unit 7 while it owns undrained unit 6");
+    reg_expect(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 7, gains[6], 1'b0)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[6] after the refused enable");
+
+    // The restarted session starts behind the samples of unit 6, so it is not compared
+    start_run();
+    session_compare = 1'b0;
+    reg_poll(DRAINED, 32'hFF, 32'hFF, 200, "reenable, drain of unit 6");
+    core_clocks(16);
+    check_pools_full(8'h40, "reenable, slot 6 after unit 6 drained");
+    zero_pool(6);
+    enable_slot(6, 1, 7, gains[6]);
+    check_error(32'h0, "reenable, slot 6 enabled on unit 7 after unit 6 drained");
+    reg_expect(SLOT_CFG + 8'd6, 32'(slot_cfg_word(1, 7, gains[6], 1'b1)), 32'h07FF_003F,
+               "reenable, SLOT_CFG[6] after the enable on unit 7");
+    begin_traffic(8'h40);
+    traffic_rounds(20);
+    drain_and_stop(8'h40, 8'hFF, "reenable, slot 6 on unit 7");
     stop_run();
     check_error(32'h0, "reenable");
   endtask
@@ -2272,6 +2402,17 @@ module sfb_tb;
       disable_slot(0);
       zero_pool(0);
     end
+
+    // A grant is sent only while run is set, and a disable cancels what is left of it
+    enable_slot(0, 8, 0, 40);
+    core_clocks(32);
+    disable_slot(0);
+    zero_pool(0);
+    start_run();
+    core_clocks(grant_of(8) + 200);
+    if (credits_in[0] != 0) fail($sformatf("wide_credit: %0d credits of a grant cancelled by a disable", credits_in[0]));
+    stop_run();
+    check_error(32'h0, "wide_credit, cancelled grant");
   endtask
 
   // Search for the number of reads that each slot made before a restart. The session
@@ -2384,6 +2525,33 @@ module sfb_tb;
     reg_write(CTRL, 32'h0);
     core_clocks(OUTPUT_QUIET_CYCLES + 2);
     compare_restart(reads_before, active_table, 8'h0F, "stop_swap, after a stop and swap in one write", shift);
+
+    // Run set and swap in one write, so round 0 is read from the new table. The session
+    // follows a drain whose underflow rounds the read count does not know, so its outputs
+    // are not compared.
+    load_schedule(units, 1'b1, 37);
+    active_table = 1 - active_table;
+    reg_write(CTRL, CTRL_RUN | CTRL_SWAP);
+    session_compare = 1'b0;
+    reg_read(ROUND, data);
+    if (data[15:0] >= 16'(frame_len / ROUND_CYCLES)) fail("bench: stop_swap, CTRL read after the first frame");
+    reg_expect(CTRL, CTRL_RUN, 32'h7, "stop_swap, swap with run set in one write, within the first frame");
+    reg_expect(STATUS, 32'(active_table), 32'h1, "stop_swap, STATUS.active after run and swap in one write");
+    for (int s = 0; s < 4; s++) send_left[s] = -1;
+    start_traffic(8'h0F);
+    traffic_rounds(100);
+
+    // Run cleared and MBIST started in one write. SLOT_UNDERFLOW still counts the
+    // rounds of the last drain, so the gaps are not checked here.
+    stop_traffic(8'h0F);
+    reg_poll(DRAINED, 32'hFF, 32'hFF, 100, "stop_swap, drain after run and swap in one write");
+    core_clocks(16);
+    check_pools_full(8'h0F, "stop_swap, after run and swap in one write");
+    reg_write(CTRL, CTRL_MBIST);
+    reg_expect(CTRL, 32'h0, 32'h7, "stop_swap, CTRL after run cleared with an MBIST start");
+    reg_expect(STATUS, 32'h8, 32'hE, "stop_swap, STATUS after run cleared with an MBIST start");
+    check_error(ERR_CTRL_REFUSED, "stop_swap, MBIST started in the write that clears run");
+    core_clocks(OUTPUT_QUIET_CYCLES + 2);
     check_error(32'h0, "stop_swap");
   endtask
 
