@@ -332,6 +332,12 @@ Not checked
   enabled slot covers. The specification refuses that enable (Requests that
   meet), so both runs fail at that step until they reach a full leaf in
   another way.
+- The width-8 case of ``+test=wide_credit`` at four credits a unit. It fails
+  with 120 underflow rounds from the point where the switch starts to hold
+  credits back. With an eight-unit slot at full rate a credit returns in
+  every cycle, and a grant is sent only in cycles without one, so most of the
+  grant is probably still unsent at that point and the run's assumption of a
+  full pool is wrong. This has not been confirmed from the waveform.
 - Which read a restarted session starts from. The stop_swap run searches
   nine counts around the stop's ROUND value, so a loss or repeat of a whole
   round of a slot at a stop, alike on all its units, would pass.
