@@ -2380,10 +2380,22 @@ module sfb_tb;
       check_error(32'h0, {what, ", credits spent at once"});
       traffic_rounds(30);
 
-      // A switch that keeps only four credits a unit in use must still keep the slot
-      // fed once the queues have come down to that level
+      // A slot that is read in every cycle gets the rest of its grant only once its
+      // queues have emptied, one credit a cycle, which can outlast the drain
+      stop_traffic(8'h01);
+      reg_poll(DRAINED, 32'hFF, 32'hFF, 100, {what, ", drain"});
+      wait_pools(8'h01, 2000, {what, ", after draining"});
+
+      // Enabled again on its drained units, the slot is sent to by a switch that keeps
+      // only four credits a unit in use. The reserve is set against the whole grant,
+      // which arrives before the first sample since no credit is returned until then.
+      disable_slot(0);
+      zero_pool(0);
+      enable_slot(0, width, 0, case_gains[c]);
       reserve[0] = capacity[0] - 4 * width;
-      for (int k = 0; k < 400 && pool[0] <= reserve[0]; k++) traffic_rounds(1);
+      for (int k = 0; k < 8; k++) link_map[k] = 0;
+      send_on[0] = 1'b1;
+      wait_started(8'h01);
       traffic_rounds(20);
       for (int s = 0; s < 8; s++) credit_gap_max[s] = 0;
       credit_gap_watch = 1'b1;
