@@ -169,16 +169,17 @@ run                       what it checks                                        
 ``+test=credit``          no credit while run is 0; a sample with no credit is        DR-1, SR-2
                           dropped; full rate with a switch that uses only four
                           credits a unit (no underflow, no gap between a slot's
-                          credits above 12 cycles); a two-unit slot narrowed to
-                          one and a slot added beside it. Slot 1 is enabled on
-                          unit 0 beside slot 0, under a schedule that never reads
-                          unit 0. Slot 0 spends its 128 credits into the unit
-                          with no error, and the unit is not drained. Samples of
-                          slot 1 then give ERROR.leaf_full, and once the switch
-                          has spent every credit, one more sample gives
-                          ERROR.no_credit, since a sample dropped at a full leaf
-                          spends its credit. Slot 0 enabled again before unit 0
-                          drained is refused.
+                          credits above 12 cycles); a two-unit slot narrowed to one
+                          and a slot added beside it. Slot 0 is then disabled while
+                          the switch keeps its 128 credits on purpose, and slot 1 is
+                          enabled on the drained unit 0, under a schedule that never
+                          reads unit 0. Slot 1 spends its 128 credits into the unit
+                          with no error, and the unit is not drained. Samples of the
+                          disabled slot 0, which still holds credits, then give
+                          ERROR.leaf_full, and once the switch has spent every
+                          credit, one more sample gives ERROR.no_credit, since a
+                          sample dropped at a full leaf spends its credit. Slot 0
+                          enabled again before unit 0 drained is refused.
 ``+test=review``          widths 1, 1, 2, 4 with FRAME_LEN 256 and a new legal        SR-1, SR-3, SR-4,
                           order in each of 32 rounds; forced gaps one, two and        DR-5
                           three samples into a round of the wide slots; slot 1
@@ -195,9 +196,10 @@ run                       what it checks                                        
 ``+test=clip``            each slot clips through its gain, slots 2 and 3 land        EC-1
                           exactly on 0x8000 and 0x7FFF, 0x7FFE and 0x8001 set
                           nothing; level 1, 2 and 3 sums overflow one at a time;
-                          samples dropped for no credit, at a full leaf (a second
-                          slot enabled on a unit that the first has filled) and
-                          while sw_ready is low set nothing; a clear at
+                          samples dropped for no credit, at a full leaf (a slot
+                          disabled with its credits kept by the switch, whose unit
+                          a second slot enabled there has filled) and while
+                          sw_ready is low set nothing; a clear at
                           the last edge before the set shows keeps the bit; core
                           reset alone in traffic clears CLIP and cfg reset alone
                           keeps it, each with an access in the first cycle after;
@@ -327,11 +329,14 @@ Not checked
 - The exact latencies: the cycle of a leaf read is not visible, so the 4-cycle
   credit bound is checked only through a slot's longest gap between credits
   and through full rate with four credits a unit.
-- ERROR.leaf_full. The credit and clip runs bring a sample that holds a
-  credit to a full leaf queue by enabling a second slot on a unit that an
-  enabled slot covers. The specification refuses that enable (Requests that
-  meet), so both runs fail at that step until they reach a full leaf in
-  another way.
+- ERROR.leaf_full in ``+test=credit``. The run fails at that step. After
+  slot 1 has spent its 128 credits into unit 0 (no error, DRAINED reads
+  0xFE), the 128 samples that the disabled slot 0 sends from its kept credits
+  set no ERROR bit, and the one further sample sets ERROR.leaf_full where
+  ERROR.no_credit is expected. So the block either took slot 0's samples
+  into unit 0 or counted more than 128 credits for slot 0. The cause has not
+  been found from the waveform. ``+test=clip`` reaches a full leaf by the
+  same route and passes.
 - The width-8 case of ``+test=wide_credit`` at four credits a unit. It fails
   with 120 underflow rounds from the point where the switch starts to hold
   credits back. With an eight-unit slot at full rate a credit returns in

@@ -1635,11 +1635,14 @@ module sfb_tb;
     stop_run();
     check_error(32'h0, "credit, narrowing");
 
-    // Slot 1 moves onto unit 0 beside slot 0, and the active schedule never reads unit 0,
-    // so the unit keeps every sample it is sent while run is set
+    // Slot 0 is disabled and the switch keeps its 128 credits on purpose, so the block
+    // still counts them. Unit 0 is drained and no enabled slot covers it, so slot 1 may be
+    // enabled there. The active schedule never reads unit 0 while run is set.
+    disable_slot(0);
     disable_slot(1);
     zero_pool(1);
     enable_slot(1, 1, 0, gains[1]);
+    check_error(32'h0, "credit, slot 1 enabled on the drained unit 0");
     schedule.build(units, frame_len, 1'b0, 0);
     for (int entry = 0; entry < frame_len; entry++) begin
       if (schedule.words[0][entry][13:11] == 3'd0) schedule.words[0][entry][15] = 1'b0;
@@ -1648,39 +1651,40 @@ module sfb_tb;
     swap_now();
     start_run();
     session_compare = 1'b0;
-    wait_pools(8'h03, 2000, "credit, slot 1 on unit 0");
+    wait_pools(8'h03, 2000, "credit, slot 1 on unit 0 beside the disabled slot 0");
 
-    // Slot 0 spends the 128 credits it holds, which fills unit 0
-    filled_from = samples_out[0];
-    send_on[0] = 1'b1;
-    send_left[0] = QUEUE_ENTRIES;
-    for (int k = 0; k < 8; k++) link_map[k] = 0;
-    for (int k = 0; k < 2000 && send_left[0] != 0; k++) core_clocks(1);
+    // Slot 1 spends its 128 credits, which fills unit 0
+    filled_from = samples_out[1];
+    send_on[1] = 1'b1;
+    send_left[1] = QUEUE_ENTRIES;
+    for (int k = 0; k < 8; k++) link_map[k] = 1;
+    for (int k = 0; k < 2000 && send_left[1] != 0; k++) core_clocks(1);
     core_clocks(8);
-    send_on[0] = 1'b0;
-    if (samples_out[0] - filled_from != QUEUE_ENTRIES || pool[0] != 0) begin
-      fail($sformatf("credit: slot 0 sent %0d samples into unit 0 and holds %0d credits, expected %0d and 0",
-                     samples_out[0] - filled_from, pool[0], QUEUE_ENTRIES));
+    send_on[1] = 1'b0;
+    if (samples_out[1] - filled_from != QUEUE_ENTRIES || pool[1] != 0) begin
+      fail($sformatf("credit: slot 1 sent %0d samples into unit 0 and holds %0d credits, expected %0d and 0",
+                     samples_out[1] - filled_from, pool[1], QUEUE_ENTRIES));
     end
     check_error(32'h0, "credit, unit 0 filled");
     reg_expect(DRAINED, 32'hFE, 32'hFF, "credit, unit 0 filled");
 
-    // Slot 1 holds credits but finds unit 0 full. A sample dropped at a full leaf spends
-    // its credit in the block's count as well, so once the switch has spent every credit
-    // it holds, one more sample finds none.
-    for (int k = 0; k < 8; k++) link_map[k] = 1;
-    send_on[1] = 1'b1;
-    for (int k = 0; k < 2000 && pool[1] != 0; k++) core_clocks(1);
-    send_on[1] = 1'b0;
+    // The disabled slot 0 still holds credits but finds unit 0 full. A sample dropped at a
+    // full leaf spends its credit in the block's count as well, so once the switch has spent
+    // every credit it holds, one more sample finds none.
+    for (int k = 0; k < 8; k++) link_map[k] = 0;
+    send_on[0] = 1'b1;
+    for (int k = 0; k < 2000 && pool[0] != 0; k++) core_clocks(1);
+    send_on[0] = 1'b0;
     core_clocks(8);
-    note($sformatf("credit: slot 1 sent %0d samples into the full unit 0", samples_out[1]));
-    check_error(ERR_LEAF_FULL, "credit, slot 1 sends into the full unit 0");
-    stray_slot = 1;
+    note($sformatf("credit: slot 0 sent %0d samples into the full unit 0", samples_out[0]));
+    check_error(ERR_LEAF_FULL, "credit, slot 0 sends into the full unit 0");
+    stray_slot = 0;
     core_clocks(4);
     check_error(ERR_NO_CREDIT, "credit, a sample after every credit was spent into a full leaf");
 
     // Enabled again before unit 0 has drained, slot 0 is refused
-    disable_slot(0);
+    disable_slot(1);
+    zero_pool(1);
     zero_pool(0);
     raw_write(SLOT_CFG, 32'(slot_cfg_word(1, 0, gains[0], 1'b1)));
     check_error(ERR_CTRL_REFUSED, "credit, slot 0 enabled again before unit 0 drained");
@@ -1850,27 +1854,34 @@ module sfb_tb;
     check_error(32'h0, "clip, full-scale offers while sw_ready was low");
 
     // Full leaf: every schedule word is invalid after MBIST, so nothing is read. Slot 2
-    // is enabled on unit 1 beside slot 1, and its sample meets unit 1 once slot 1 has
-    // filled it.
+    // takes its grant on unit 2 and is disabled, and the switch keeps its credits on
+    // purpose. Slot 1 then moves onto the drained unit 2, which no enabled slot covers, and
+    // fills it, so slot 2's old credit meets a full queue.
     for (int s = 0; s < 8; s++) begin
-      if (s == 1) continue;
+      if (s == 1 || s == 2) continue;
       disable_slot(s);
       zero_pool(s);
     end
     reg_expect(DRAINED, 32'hFF, 32'hFF, "clip, units drained after MBIST");
-    enable_slot(2, 1, 1, gains[2]);
     fixed_i[1] = 12'd0;
     fixed_q[1] = 12'd0;
     start_run();
     session_compare = 1'b0;
     wait_pools(8'h06, 2000, "clip, grants for slots 1 and 2");
+    disable_slot(2);
+    disable_slot(1);
+    zero_pool(1);
+    enable_slot(1, 1, 2, gains[1]);
+    check_error(32'h0, "clip, slot 1 enabled on the drained unit 2");
+    wait_pools(8'h06, 2000, "clip, grant for slot 1 on unit 2");
     for (int k = 0; k < 8; k++) link_map[k] = 1;
     send_left[1] = QUEUE_ENTRIES;
     send_on[1] = 1'b1;
     for (int k = 0; k < 2000 && send_left[1] != 0; k++) core_clocks(1);
     core_clocks(8);
     send_on[1] = 1'b0;
-    check_error(32'h0, "clip, unit 1 filled");
+    check_error(32'h0, "clip, unit 2 filled");
+    reg_expect(DRAINED, 32'hFB, 32'hFF, "clip, unit 2 filled");
     for (int k = 0; k < 8; k++) link_map[k] = 2;
     send_left[2] = 1;
     send_on[2] = 1'b1;
