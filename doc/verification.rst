@@ -329,14 +329,6 @@ Not checked
 - The exact latencies: the cycle of a leaf read is not visible, so the 4-cycle
   credit bound is checked only through a slot's longest gap between credits
   and through full rate with four credits a unit.
-- ERROR.leaf_full in ``+test=credit``. The run fails at that step. After
-  slot 1 has spent its 128 credits into unit 0 (no error, DRAINED reads
-  0xFE), the 128 samples that the disabled slot 0 sends from its kept credits
-  set no ERROR bit, and the one further sample sets ERROR.leaf_full where
-  ERROR.no_credit is expected. So the block either took slot 0's samples
-  into unit 0 or counted more than 128 credits for slot 0. The cause has not
-  been found from the waveform. ``+test=clip`` reaches a full leaf by the
-  same route and passes.
 - The width-8 case of ``+test=wide_credit`` at four credits a unit. It fails
   with 120 underflow rounds from the point where the switch starts to hold
   credits back. With an eight-unit slot at full rate a credit returns in

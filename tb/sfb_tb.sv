@@ -1672,8 +1672,10 @@ module sfb_tb;
     // full leaf spends its credit in the block's count as well, so once the switch has spent
     // every credit it holds, one more sample finds none.
     for (int k = 0; k < 8; k++) link_map[k] = 0;
+    send_left[0] = -1;
     send_on[0] = 1'b1;
     for (int k = 0; k < 2000 && pool[0] != 0; k++) core_clocks(1);
+    if (pool[0] != 0) fail($sformatf("credit: the switch still holds %0d credits of slot 0", pool[0]));
     send_on[0] = 1'b0;
     core_clocks(8);
     note($sformatf("credit: slot 0 sent %0d samples into the full unit 0", samples_out[0]));
