@@ -12,7 +12,7 @@ shutil.copytree(root / "rtl", copy / "rtl")
 
 path = copy / "rtl" / "sfb_regport.sv"
 text = path.read_text()
-reset_branch = re.compile(r"(if \(!cfg_rst_n\) begin\n(?:\s*\w+ <= [^;\n]*;\n)*?)\s*reg_ack <= 1'b0;\n")
+reset_branch = re.compile(r"(if \(!\w+_rst_n\) begin\n(?:\s*\w+ <= [^;\n]*;\n)*?)\s*reg_ack <= 1'b0;\n")
 changed, count = reset_branch.subn(r"\1", text)
 if count != 1:
     sys.exit(f"expected one reset of reg_ack in {path}, found {count}")
