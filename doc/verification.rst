@@ -273,14 +273,14 @@ run                       what it checks                                        
                           ERROR.ctrl_refused is set.
 ========================  ==========================================================  ==================
 
-The bench of ECO 1 misses one mutant made for it: a clear that wins over a
+The bench misses one mutant of the CLIP register: a clear that wins over a
 set in the same cycle. CLIP is read one stage after the access, so from the
 ports a clear in the cycle of a set cannot be told from a clear just after
 it. The 8-cycle bound is checked for bit 10 only, since leaf writes cannot be
 seen at the ports.
 
-The sticky bits are therefore proved on the patched core register file
-(``make eco1-formal``, in CI). tests/formal/clip/clip_check.sv instantiates
+The sticky bits are therefore proved on the core register file
+(``make formal-clip``, in CI). tests/formal/clip/clip_check.sv instantiates
 sfb_regport with every input free, cfg_clk and both resets included, and
 test_scan_en low. It takes a W1C clear from the register file's own copy of
 the access (address 0x09, write, data bit set) and a set from the clip_set
