@@ -323,6 +323,18 @@ then shows no pass and MBIST_FAIL is not zero. Sign-off plants it as a fault.
 Not checked
 -----------
 
+- Six mutants survive in run full-b3ec120 (90% of all caught, 85% of
+  control): the MBIST collar's address bit 6 of u_l2q inverted, the cfg clock
+  mux input inverted, bit 2 of ingress's unit-cover test stuck at 1 (a
+  width-8 slot's range), ingress's sample count bit 12 inverted, u_lq0's
+  BIST allow inverted and the MBIST wait condition stuck at 1. No run tells
+  them from the RTL yet.
+- The wide_credit run fails on the RTL before the mends only on the grant
+  count. With the bench's switch the credit of the first read of a round
+  reaches a full unit only after that unit was read, so the drop of the
+  reported fault is not reproduced.
+- The bench repeats long blocks of register and traffic code across its
+  runs, and its Verilator build takes about 8 minutes.
 - fmt_i, fmt_q and sw_credit_slot in cycles without their valid, which the
   specification leaves open, and test_scan_out, which the netlist drives from
   its scan chains.

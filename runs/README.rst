@@ -7,10 +7,9 @@ parasitics that stage has. Cells are placed standard cells with scan flops,
 ties and repair buffers, without fill; area is standard-cell area.
 Function-only runs (bench, gate-level, coverage, mutants) have records of
 their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
-figures of run full-1e5e382, written by ``make signoff RECORD=1``, against
-which later sign-off runs are compared. They are the same as those of run
-full-5650bbd. Its rows of baldachin_sfb_eco1 come from the sign-off of run
-eco1-dev2.
+figures of run full-b3ec120, written by ``make signoff RECORD=1``, against
+which later sign-off runs are compared. Its rows of baldachin_sfb_eco1 come
+from the sign-off of run eco1-dev2, at a86742c.
 
 The shift-mode clock tap, shift-mode hold and clock pin slew have records
 of their own (:doc:`shift_clock_tap`, :doc:`shift_hold`,
@@ -241,3 +240,30 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - 0.993
      - 49,828; 423 copied in, 50 repair buffers, 46 diodes, 47 removed
      - :doc:`eco1_development`
+   * - trial-df349f8
+     - df349f8, RTL with CLIP and the five mends; build on a reused folder
+     - whole pass: 6_final, sign-off with the bench of its day: every
+       physical check passes; bench, coverage, mutants, gatesim fail on the
+       old grant expectations; every own check passes
+     - +0.126
+     - 0
+     - func +0.168 / +0.041; shift +0.168 / +0.041
+     - 0
+     - 0
+     - 0.990
+     - 49,757
+     - :doc:`full_b3ec120`
+   * - full-b3ec120
+     - 36cac6e build from an empty folder, sign-off at b3ec120 (same RTL
+       and flow)
+     - whole pass: 6_final, sign-off (SIGNOFF PASS, 30 passed; every own
+       check passes); same database as trial-df349f8
+     - +0.126
+     - 0
+     - func +0.168 / +0.041; shift +0.168 / +0.041
+     - 0
+     - 0
+     - 0.990
+     - 49,757
+     - :doc:`full_b3ec120`
+
