@@ -62,9 +62,11 @@ module sfb_regport (
   // CFG_CLK SIDE
 
   logic        req_level;
+  logic        abandoned;        // host dropped reg_req before reg_ack
   logic        ack_synced;
   logic        request_load;
   logic        request_done;
+  logic        request_drop;
   logic        held_clk;
   logic        rdata_clk;
   logic [7:0]  held_addr;        // no reset, see the crossing below
@@ -72,20 +74,28 @@ module sfb_regport (
   logic [26:0] held_wdata;       // bits 31:27 hold no field
 
   assign request_load = reg_req & ~req_level & ~reg_ack & ~ack_synced;
-  assign request_done = req_level & reg_req & ack_synced;
+  assign request_done = req_level & ~abandoned & reg_req & ack_synced;
+  assign request_drop = req_level & (abandoned | ~reg_req) & ack_synced;
 
   // request level, cleared only by the cfg reset
-  // A request that the host drops before its acknowledge is abandoned. That
-  // happens only after a core reset cleared reg_ack under a host that had
-  // already seen it, and it keeps the access done again for that host from
-  // acknowledging the host's next request.
+  // A request that the host drops before its acknowledge stays raised until
+  // the core's own acknowledge of it has come back, and is then lowered
+  // without raising reg_ack. The next request is loaded only once that
+  // acknowledge has fallen again, so no acknowledge of one access can end
+  // another. Dropped requests follow a core reset that cleared reg_ack under
+  // a host that had already seen it, or a host that gives up waiting.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       req_level <= 1'b0;
+      abandoned <= 1'b0;
     end else if (request_load) begin
       req_level <= 1'b1;
-    end else if (request_done || !reg_req) begin
+      abandoned <= 1'b0;
+    end else if (request_done || request_drop) begin
       req_level <= 1'b0;
+      abandoned <= 1'b0;
+    end else if (req_level && !reg_req) begin
+      abandoned <= 1'b1;
     end
   end
 
