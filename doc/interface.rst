@@ -98,6 +98,14 @@ The port uses a four-phase handshake on cfg_clk:
 A write takes effect in the core in one cycle. Unused addresses read 0 and
 ignore writes.
 
+reg_ack rises at the third cfg_clk edge after the first edge that sees
+reg_req high, or later. Each acknowledge belongs to the access that the
+request asked for, done by the core and acknowledged back through the
+synchroniser, so reg_rdata has been steady in the core for at least two
+cfg_clk cycles when it is taken. A request that the host lowers before
+reg_ack is dropped (see Resets), and a request raised while the port still
+finishes a dropped one waits for it.
+
 Registers
 ---------
 
@@ -231,10 +239,15 @@ core reset while reg_ack is high         reg_ack falls with the reset; if
                                          reg_req is still high at a cfg_clk
                                          edge after that, the access is done
                                          again after reset on the reset
-                                         register file and acknowledged
-reg_req lowered before reg_ack           the request is abandoned: no
-                                         acknowledge, and an access that the
-                                         core has begun still completes
+                                         register file, and acknowledged
+                                         unless reg_req is lowered first
+reg_req lowered before reg_ack           the request is dropped: no
+                                         acknowledge, and the access is still
+                                         done once (after the core leaves
+                                         reset, if it is in reset); the next
+                                         request is taken only after the
+                                         core's acknowledge of the dropped
+                                         one has come back and fallen
 cfg reset after the core saw the         the core finishes the access with
 request                                  the held address and data; no
                                          acknowledge reaches the host

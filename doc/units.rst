@@ -133,6 +133,26 @@ selects within its page in the access cycle and between pages in the next,
 so reg_ack follows a read or a write one core_clk cycle later than the
 access itself.
 
+The crossing is a four-phase handshake between a request level on cfg_clk
+and an acknowledge level on core_clk, each taken through a two-flop
+synchroniser:
+
+- cfg_clk side: a request is loaded when reg_req is high, the request level,
+  reg_ack and the synchronised acknowledge are low. Address, write enable and
+  data are held from that edge. When the acknowledge arrives, reg_ack rises
+  with the read data, and the request level falls.
+- A request that the host lowers before reg_ack is marked dropped and keeps
+  its request level until its own acknowledge arrives. The level then falls
+  without reg_ack, and the next request waits until the acknowledge has
+  fallen.
+- core_clk side: the rising edge of the synchronised request copies the held
+  words, starts the access, and raises the acknowledge level two cycles
+  later. The acknowledge level falls once the synchronised request is low.
+- The request level and the dropped mark are reset by the cfg reset alone.
+  reg_ack and the acknowledge synchroniser are reset by either reset, through
+  a reset synchroniser on cfg_clk, so an access that a core reset undid is
+  done again and only its new acknowledge is seen.
+
 ======================  ===  ================================================
 port                    dir  meaning
 ======================  ===  ================================================
