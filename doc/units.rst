@@ -146,7 +146,7 @@ synchroniser:
   without reg_ack, and the next request waits until the acknowledge has
   fallen.
 - core_clk side: the rising edge of the synchronised request copies the held
-  words, starts the access, and raises the acknowledge level two cycles
+  words, starts the access, and raises the acknowledge level three cycles
   later. The acknowledge level falls once the synchronised request is low.
 - The request level and the dropped mark are reset by the cfg reset alone.
   reg_ack and the acknowledge synchroniser are reset by either reset, through
