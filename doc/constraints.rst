@@ -105,6 +105,17 @@ comment above it.
   hands its held address, data and read data across with a synchronised
   request and acknowledge. One core_clk period bounds each direction, and the
   handshake keeps the held words steady for at least two destination cycles.
+  A cfg reset alone is the one event after which the cfg side cannot tell
+  whether an acknowledge is still coming. The core's acknowledge of an
+  interrupted access falls at most five core_clk cycles after the reset
+  reaches the request level, and reaches the acknowledge synchroniser within
+  the 7.5 ns bound, 45.1 ns in all. That synchroniser samples again no
+  earlier than the third cfg_clk edge after the reset pin rises, at least
+  80 ns after it fell, which leaves about 35 ns at the rated clocks less the
+  reset's own insertion delay. The argument needs two cfg_clk periods longer
+  than six core_clk periods, and in test mode, where the reset synchroniser
+  is bypassed, it is replaced by the 8-cycle minimum cfg reset of
+  :doc:`interface`.
 - ``set_max_delay 7.5 -ignore_clock_latency`` from core_rst_n and cfg_rst_n,
   with ``set_false_path -hold``. Both resets assert asynchronously and release
   through a two-flop synchroniser, which also covers removal.

@@ -305,9 +305,16 @@ time and in mid-traffic, and the two resets need no order between them.
   run bit, credit counts, leaf pointers and filter state, and leaves every
   schedule table invalid.
 - Cfg domain: while cfg_rst_n is low and for two cfg_clk edges after it
-  rises, reg_ack is low and requests are ignored.
+  rises, reg_ack is low and requests are ignored. A host that still holds
+  reg_req when the cfg logic leaves reset has its request taken again, so a
+  host that needs each access done once lowers reg_req while cfg_rst_n is
+  low.
+- Each reset pin must stay low for at least one cycle of its own clock, and
+  cfg_rst_n for at least 8 core_clk cycles in test mode.
 - An access that a reset interrupts has the outcome tabled in
-  :doc:`interface` (Resets).
+  :doc:`interface` (Resets). A request that the host lowers before reg_ack
+  is still done once if the block had taken it, and the next request then
+  waits for the core's acknowledge of it.
 - With test_mode at 1 both synchronisers pass the reset pins straight
   through, so the tester controls the resets directly.
 

@@ -98,13 +98,15 @@ The port uses a four-phase handshake on cfg_clk:
 A write takes effect in the core in one cycle. Unused addresses read 0 and
 ignore writes.
 
-reg_ack rises at the third cfg_clk edge after the first edge that sees
-reg_req high, or later. Each acknowledge belongs to the access that the
-request asked for, done by the core and acknowledged back through the
-synchroniser, so reg_rdata has been steady in the core for at least two
-cfg_clk cycles when it is taken. A request that the host lowers before
-reg_ack is dropped (see Resets), and a request raised while the port still
-finishes a dropped one waits for it.
+The block takes a request at the first cfg_clk edge that sees reg_req high
+while the port is idle, that is, with reg_ack low and the core's acknowledge
+of the last request taken fallen again. reg_ack rises at the third cfg_clk
+edge after the edge that takes the request or later, and only at an edge that
+sees reg_req high. Each acknowledge belongs to the access that its request
+asked for, done by the core and acknowledged back through the synchroniser,
+so reg_rdata has been steady in the core for at least two cfg_clk cycles
+when it is taken. A request whose reg_req is seen low before reg_ack rises
+is dropped (see Resets).
 
 Registers
 ---------
@@ -241,18 +243,26 @@ core reset while reg_ack is high         reg_ack falls with the reset; if
                                          again after reset on the reset
                                          register file, and acknowledged
                                          unless reg_req is lowered first
-reg_req lowered before reg_ack           the request is dropped: no
-                                         acknowledge, and the access is still
+reg_req lowered after the request was    the request is dropped: no
+taken, before reg_ack                    acknowledge, and the access is still
                                          done once (after the core leaves
                                          reset, if it is in reset); the next
                                          request is taken only after the
                                          core's acknowledge of the dropped
                                          one has come back and fallen
+reg_req lowered before the request was   nothing is done
+taken
 cfg reset after the core saw the         the core finishes the access with
 request                                  the held address and data; no
-                                         acknowledge reaches the host
-cfg reset before the core saw the        the access is not done
-request
+                                         acknowledge reaches the host. If
+                                         reg_req is still high when the cfg
+                                         logic leaves reset, the request is
+                                         taken again, done again and
+                                         acknowledged
+cfg reset before the core saw the        the access is not done, unless
+request                                  reg_req is still high when the cfg
+                                         logic leaves reset: it is then
+                                         taken, done once and acknowledged
 request raised in the first cycle        accepted once the logic leaves reset
 after either reset ends
 =======================================  ====================================
@@ -265,3 +275,8 @@ the cfg_clk domain runs on core_clk and both reset synchronisers pass the
 reset pins straight through. Scan chains are stitched in the layout, eight
 chains from test_scan_in[k] to test_scan_out[k]; the RTL drives
 test_scan_out to 0.
+
+Register accesses also work in test mode. Since the reset pins then bypass
+the synchronisers, cfg_rst_n must stay low for at least 8 core_clk cycles
+in test mode, so that the acknowledge of an access that the reset
+interrupted has fallen before the next request can be taken.

@@ -139,9 +139,10 @@ synchroniser:
 
 - cfg_clk side: a request is loaded when reg_req is high, the request level,
   reg_ack and the synchronised acknowledge are low. Address, write enable and
-  data are held from that edge. When the acknowledge arrives, reg_ack rises
-  with the read data, and the request level falls.
-- A request that the host lowers before reg_ack is marked dropped and keeps
+  data are held from that edge. When the acknowledge arrives at an edge that
+  sees reg_req high, reg_ack rises with the read data, and the request level
+  falls.
+- A request whose reg_req is seen low before that is marked dropped and keeps
   its request level until its own acknowledge arrives. The level then falls
   without reg_ack, and the next request waits until the acknowledge has
   fallen.
