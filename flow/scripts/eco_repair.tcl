@@ -200,7 +200,7 @@ proc figures {label} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
   set text [sta::redirect_string_end]
-  set counts [dict create slew 0 capacitance 0 fanout 0 diode_fanout 0 setup 0 hold 0 sram [llength $weak]]
+  set counts [dict create slew 0 capacitance 0 fanout 0 diode_fanout 0 setup 0 hold 0 sram [llength $weak] fanout_pins {}]
   set check ""
   foreach line [split $text \n] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} continue
@@ -210,6 +210,9 @@ proc figures {label} {
       continue
     }
     dict incr counts $check
+    if {$check eq "fanout"} {
+      dict lappend counts fanout_pins [list $name $limit]
+    }
   }
   foreach corner $::env(CORNERS) {
     if {[slack $corner max] < 0} { dict incr counts setup }
@@ -222,6 +225,87 @@ proc figures {label} {
   print_slack $label func
   dict set counts weak $weak
   return $counts
+}
+
+# CLOCK FANOUT
+# The tree builder puts no buffer on an H-tree level whose segment is shorter
+# than its buffer distance, so the buffer above such levels drives all their
+# branches (16 on u_ingress.status_clk in run full-b5b9a11), and design
+# repair leaves clock nets alone. A clock buffer over its fanout limit gets
+# copies of itself on its own input net, each driving one group of its loads
+# that lie together, placed at that group's centre. Every load so keeps its
+# depth in the tree. Antenna diodes stay on the first net.
+proc split_clock_fanout {pins} {
+  set changed {}
+  foreach item $pins {
+    lassign $item name limit
+    set driver [$::block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$driver eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
+      error "fanout of $name not found"
+    }
+    if {[$net getSigType] ne "CLOCK"} continue
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $inputs] != 1 || [llength [$net getBTerms]]} {
+      error "clock net [$net getName] over its fanout is not driven by a buffer"
+    }
+    set input [lindex $inputs 0]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set count [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $count - 1) / $count}]
+
+    # The group nearest the buffer stays on it
+    lassign [$inst getLocation] driver_x driver_y
+    set groups {}
+    set nearest ""
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set center_x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+      set center_y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+      set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set kept [llength $groups]
+      }
+      lappend groups [list $group $center_x $center_y]
+    }
+    set copies 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $kept} continue
+      lassign [lindex $groups $index] group center_x center_y
+      incr copies
+      set copy_name "[$inst getName]_split_$copies"
+      set copy [odb::dbInst_create $::block [$inst getMaster] $copy_name]
+      set copy_net [odb::dbNet_create $::block "[$net getName]_split_$copies"]
+      $copy_net setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $center_x $center_y
+      $copy setPlacementStatus PLACED
+      lappend changed $copy_net
+    }
+    lappend changed $net
+    puts "ECO: [$inst getName] drove [llength $loads] clock loads (limit $limit), now split over [expr {$copies + 1}] buffers"
+  }
+  return $changed
 }
 
 # REBUFFER CHAINS
@@ -269,7 +353,7 @@ if {!$repair} {
   # What is still over after the last round goes on to sign-off, which
   # judges it, rather than stopping the flow before the GDS and the views.
   if {$violations} {
-    puts "ECO WARNING: after $max_rounds rounds the extraction still shows [dict remove $counts weak diode_fanout] (pins or corners over); written for sign-off to judge"
+    puts "ECO WARNING: after $max_rounds rounds the extraction still shows [dict remove $counts weak diode_fanout fanout_pins] (pins or corners over); written for sign-off to judge"
   } else {
     puts "ECO: after $max_rounds rounds [dict get $counts sram] SRAM input nets are still within the slew margin, none over the limit"
   }
@@ -286,6 +370,7 @@ if {$repair} {
   }
   remove_fillers
   global_route -start_incremental
+  set clock_nets [split_clock_fanout [dict get $counts fanout_pins]]
   drive_sram_inputs [dict get $counts weak]
   repair_design_helper
   repair_timing_helper -setup
@@ -318,6 +403,9 @@ if {$repair} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach net $clock_nets {
+    dict set touched [$net getName] $net
   }
   foreach net [dict values $touched] {
     set wire [$net getWire]
