@@ -371,7 +371,15 @@ if {$repair} {
   remove_fillers
   global_route -start_incremental
   set clock_nets [split_clock_fanout [dict get $counts fanout_pins]]
-  drive_sram_inputs [dict get $counts weak]
+  set weak [dict get $counts weak]
+  if {[llength $clock_nets]} {
+    # The split edits the netlist under the extracted parasitics, and the
+    # resizer's next buffer insertion then stopped with EST-0104
+    # (inconsistent parasitics state), so the mode is loaded again.
+    load_mode func
+    set weak [weak_sram_nets]
+  }
+  drive_sram_inputs $weak
   repair_design_helper
   repair_timing_helper -setup
   remove_chains $before
