@@ -53,6 +53,11 @@ Checks made in every run:
 - for each slot, credits received minus samples sent never above its grant
   of 127·w + 1, and equal to it again once the slot has drained;
 - reg_ack low 1 ns after core_rst_n falls, and never rising while it is low;
+- reg_ack rising only at a cfg_clk edge that sees reg_req high, and no
+  earlier than the third edge after the first edge that sees reg_req high
+  (outside test mode). The bench changes reg_req 1 ns after an edge, so a
+  request raised after edge n counts from edge n + 1, and a rise belongs to
+  the last edge before it;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
   write that clears run, for returns of reads already made), and none for a
   slot that holds no entries;

@@ -346,6 +346,40 @@ module sfb_tb;
     if (core_rst_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack high while core_rst_n is low");
   end
 
+  // Earliest acknowledge. cfg_edges counts rising edges of cfg_clk, and request_edge is
+  // the count of the first edge that sees reg_req high after one that saw it low, so a
+  // request raised 1 ns after edge n has edge n + 1 as its edge 0 and reg_ack may rise at
+  // its edge 3 at the earliest. The bench never changes reg_req at an edge, so every
+  // edge samples a settled level. reg_ack is a cfg_clk flop and rises just after the
+  // edge that sets it, so the check runs 0.1 ns after the rise, when that edge has been
+  // counted in whatever order the simulator runs the two processes.
+  int cfg_edges = 0;
+  int request_edge = 0;
+  bit request_seen = 1'b0;           // reg_req high at the last cfg_clk edge
+  int ack_latency = 0;               // edges from request_edge to the last rise of reg_ack
+  int early_acks = 0;
+  localparam int ACK_EDGES_MIN = 3;
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+    if (reg_req === 1'b1 && !request_seen) request_edge = cfg_edges;
+    request_seen = reg_req === 1'b1;
+  end
+
+  always @(posedge reg_ack) begin
+    #0.1;
+    ack_latency = cfg_edges - request_edge;
+    if (cfg_rst_n === 1'b1 && !test_mode) begin
+      if (!request_seen) begin
+        fail("reg_ack rose at a cfg_clk edge that saw reg_req low");
+      end else if (ack_latency < ACK_EDGES_MIN) begin
+        early_acks++;
+        fail($sformatf("early reg_ack: it rose at cfg_clk edge %0d of the request to 0x%02h (edge 0 sees reg_req high), before edge %0d",
+                       ack_latency, reg_addr, ACK_EDGES_MIN));
+      end
+    end
+  end
+
   // ===================================================================
   // SESSIONS AND SCOREBOARD
   // ===================================================================
