@@ -227,8 +227,9 @@ run                       what it checks                                        
                           high, after) at least twice and redo at least four
                           acknowledged accesses. Last, a write request raised
                           during a core reset and dropped before it ends gets
-                          no reg_ack, and the next write is taken and reads
-                          back.
+                          no reg_ack and is still done once after the reset
+                          (SLOT_CFG reads its word), and the next write is
+                          taken and reads back.
 ``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
                           and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
                           first in an 8x1 schedule with level-1 node 3 in cycles

@@ -2135,8 +2135,8 @@ module sfb_tb;
     end
     if (redone_count < 4) fail($sformatf("bench: reg_core_reset redid only %0d accesses after reg_ack", redone_count));
 
-    // Request dropped before its acknowledge while the core is in reset. It is abandoned,
-    // so nothing is acknowledged without a request and the next access gets its own.
+    // Request dropped before its acknowledge while the core is in reset. It is still done
+    // once after the release, without an acknowledge, and the next access gets its own.
     cfg_edge();
     core_rst_n = 1'b0;
     reg_addr = SLOT_CFG + 8'd1;
@@ -2154,6 +2154,8 @@ module sfb_tb;
       cfg_edge();
       if (reg_ack !== 1'b0) fail("reg_core_reset: reg_ack rose for a request dropped before its acknowledge");
     end
+    reg_expect(SLOT_CFG + 8'd1, 32'(slot_cfg_word(2, 2, 333, 1'b0)), 32'h07FF_003F,
+               "reg_core_reset, write dropped during the reset");
     reg_write(SLOT_CFG + 8'd3, 32'(slot_cfg_word(4, 4, 555, 1'b0)));
     reg_expect(SLOT_CFG + 8'd3, 32'(slot_cfg_word(4, 4, 555, 1'b0)), 32'h07FF_003F,
                "reg_core_reset, access after a dropped request");
