@@ -114,7 +114,8 @@ Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
 tests separated by commas, which run in turn, each from a full reset and
 with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
 ``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
-``reg_core_reset`` after ``core_reset`` and ``lag_limit`` after ``quiet``.
+``reg_core_reset`` after ``core_reset``, ``reg_drop`` after ``cfg_reset``
+and ``lag_limit`` after ``quiet``.
 The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
 so the slot underflows with some of its units filled. The gap is given to the
@@ -230,6 +231,26 @@ run                       what it checks                                        
                           no reg_ack and is still done once after the reset
                           (SLOT_CFG reads its word), and the next write is
                           taken and reads back.
+``+test=reg_drop``        dropped requests, each followed at once by the next         dropped request,
+                          request, with cfg_rst_n high. A SLOT_CFG[b] write is        MR-12
+                          acknowledged at cfg_clk edge E0, and the host holds
+                          reg_req for 2, 3 or 4 more edges whatever reg_ack does.
+                          Core reset falls 1.5 to 27.9 ns after E0 in 3.3 ns steps,
+                          or one or two cfg_clk cycles later, and lasts 2, 3 or 4
+                          core_clk cycles in turn (81 cases). At the first edge that
+                          shows reg_ack low the host raises a read of SLOT_CFG[a],
+                          whose non-zero word reg_rdata still holds. The read
+                          returns 0. SLOT_CFG[b] holds the written word if reg_req
+                          was high at a cfg_clk edge after the reset fell, and 0
+                          otherwise. The sweep must drop at least 36 repeated writes
+                          before their reg_ack and leave at least 4 writes not
+                          repeated. Then, without a reset, SCHED_DATA writes at
+                          level 0 and SLOT_CFG writes are dropped one or two edges
+                          after reg_req rises, each followed by a read at the next
+                          edge, with edge 0 of the write placed in each sixteenth of
+                          the core_clk period (64 cases, all must be reached).
+                          SCHED_PTR moves on by exactly one for each dropped write,
+                          and SLOT_CFG reads the dropped word.
 ``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
                           and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
                           first in an 8x1 schedule with level-1 node 3 in cycles
@@ -373,3 +394,19 @@ Not checked
   in ``+test=mbist`` the first 64 rounds of outputs are not compared.
 - The reset synchronisers' timing in test mode, beyond sw_ready coming back
   within 4 cycles.
+- Which access an acknowledge at the third cfg_clk edge or later belongs to.
+  The monitor sees only when reg_ack rises, so an acknowledge of a dropped
+  access that came that late would be caught only by the read data. On the
+  register port before the mend, ``+test=reg_drop`` read the right data in
+  every case at the rated clocks and failed on 55 early acknowledges alone
+  (in 23 of its 81 core resets and 32 of its 64 writes dropped without
+  reset).
+- The earliest acknowledge in test mode, where the cfg_clk domain runs on
+  core_clk.
+- A repeat after a core reset that is acknowledged before the host drops it.
+  With holds of 2 to 4 edges ``+test=reg_drop`` reaches none, and
+  ``+test=reg_core_reset`` covers it with its slow host.
+- A SLOT_CFG write done twice, which reads the same as one done once. Only
+  the SCHED_DATA cases of ``+test=reg_drop`` count how often a dropped write
+  was done. The reset lengths are taken in turn over the offsets, not
+  crossed with them.

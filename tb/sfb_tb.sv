@@ -2165,6 +2165,214 @@ module sfb_tb;
     check_error(32'h0, "reg_core_reset");
   endtask
 
+  // Dropped requests followed at once by the next request. A SLOT_CFG[b] write acknowledged
+  // at cfg_clk edge E0 meets a core reset while the host holds reg_req for `hold` edges
+  // after E0, whatever reg_ack does. Where reg_req is high at an edge after the reset
+  // fell, the write is done again, and the host may lower reg_req before that repeat is
+  // acknowledged. The host raises a read of SLOT_CFG[a] at the first edge that shows
+  // reg_ack low, while reg_rdata still holds the non-zero word of the last read.
+  int drop_classes[3] = '{default: 0};       // repeat dropped, repeat acknowledged, not repeated
+  int drop_reached[2][2][16];                // SLOT_CFG or SCHED_DATA, edges high, phase bin
+  int latency_min[2] = '{default: 1000};     // read acknowledge edges, with and without reset
+  int latency_max[2] = '{default: 0};
+  localparam logic [31:0] STALE_WORD = 32'h0100_0012;
+  localparam int PHASE_BINS = 16;
+
+  task automatic await_ack(input logic [7:0] address, input logic level);
+    int waited = 0;
+    while (reg_ack !== level) begin
+      cfg_edge();
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail($sformatf("reg_ack not %0b for the access to 0x%02h", level, address));
+        $display("BENCH FAIL register port hung");
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic void note_latency(input int part);
+    if (ack_latency < latency_min[part]) latency_min[part] = ack_latency;
+    if (ack_latency > latency_max[part]) latency_max[part] = ack_latency;
+  endfunction
+
+  task automatic reset_under_hold(input int a, input int b, input logic [31:0] word, input int hold,
+                                  input int shift, input real offset, input int length, output bit redone);
+    logic [7:0] address = SLOT_CFG + 8'(b);
+    logic [31:0] data;
+    realtime ack_time;
+    bit reset_fell = 1'b0;
+    bit request_held = 1'b0;
+    bit acked_again = 1'b0;
+    string what = $sformatf("reg_drop: hold %0d, reset %0.1f ns after reg_ack for %0d cycles", hold,
+                            shift * CFG_PERIOD + offset, length);
+
+    reg_begin(1'b1, address, word);
+    await_ack(address, 1'b1);
+    ack_time = $realtime - 1.0;
+    fork
+      begin
+        #(ack_time + shift * CFG_PERIOD + offset - $realtime);
+        core_rst_n = 1'b0;
+        reset_fell = 1'b1;
+        fork
+          begin
+            @(posedge cfg_clk);
+            request_held = reg_req === 1'b1;
+          end
+          begin
+            #(length * core_period);
+            core_rst_n = 1'b1;
+          end
+        join
+      end
+      begin
+        repeat (hold) begin
+          cfg_edge();
+          if (reset_fell && reg_ack === 1'b1) acked_again = 1'b1;
+        end
+        reg_req = 1'b0;
+        cfg_edge();
+        await_ack(address, 1'b0);
+        reg_addr = SLOT_CFG + 8'(a);
+        reg_we = 1'b0;
+        reg_wdata = '0;
+        reg_req = 1'b1;
+        cfg_edge();
+        reg_finish(SLOT_CFG + 8'(a), data);
+        note_latency(0);
+      end
+    join
+
+    drop_classes[!request_held ? 2 : acked_again ? 1 : 0]++;
+    if ((data & 32'h07FF_003F) !== 32'h0) begin
+      fail($sformatf("%s: read of SLOT_CFG[%0d] raised after it returned %08h, expected 0", what, a, data));
+    end
+    redone = request_held;
+    reg_expect(address, redone ? word : 32'h0, 32'h07FF_003F,
+               $sformatf("%s, SLOT_CFG[%0d] written %s", what, b, redone ? "again" : "before the reset only"));
+  endtask
+
+  // A write dropped `edges_high` edges after reg_req rose, then a read raised at the next
+  // edge, which shows reg_ack low. Edge 0 of the write lies in phase bin `bin` of
+  // core_clk. A dropped SCHED_DATA write at level 0 moves SCHED_PTR on by exactly one, so
+  // the read of SCHED_PTR shows that it was done once and before the read.
+  task automatic drop_then_read(input bit pointer, input int b, input logic [31:0] word, input int edges_high,
+                                input int bin, input logic [31:0] expected, output bit placed);
+    logic [7:0] address = pointer ? SCHED_DATA : SLOT_CFG + 8'(b);
+    logic [7:0] read_address = pointer ? SCHED_PTR : address;
+    logic [31:0] mask = pointer ? 32'h3FF : 32'h07FF_003F;
+    logic [31:0] data;
+    real phase;
+    int tries = 0;
+    string what = $sformatf("reg_drop: %s write dropped after %0d edges, phase bin %0d",
+                            pointer ? "SCHED_DATA" : "SLOT_CFG", edges_high, bin);
+
+    do begin
+      cfg_edge();
+      phase = $realtime - 1.0 + CFG_PERIOD - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      tries++;
+    end while (int'($floor(phase * PHASE_BINS / core_period)) != bin && tries < 64);
+    placed = tries < 64;
+    if (!placed) return;
+
+    reg_addr = address;
+    reg_we = 1'b1;
+    reg_wdata = word;
+    reg_req = 1'b1;
+    repeat (edges_high) begin
+      cfg_edge();
+      if (reg_ack !== 1'b0) fail({what, ": reg_ack high before the drop"});
+    end
+    reg_req = 1'b0;
+    cfg_edge();
+    if (reg_ack !== 1'b0) fail({what, ": reg_ack high after the drop"});
+    drop_reached[pointer][edges_high - 1][bin]++;
+
+    reg_addr = read_address;
+    reg_we = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    cfg_edge();
+    reg_finish(read_address, data);
+    note_latency(1);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read of 0x%02h returned %08h, expected %08h", what, read_address, data, expected));
+    end
+  endtask
+
+  task automatic test_reg_drop();
+    logic [31:0] data;
+    logic [31:0] stale = '0;
+    logic [31:0] word;
+    int a = 0;
+    int b;
+    int trials = 0;
+    int entry = 0;
+    bit redone;
+    bit placed;
+    int missing = 0;
+    int early_before;
+
+    // Core reset under a held, acknowledged write
+    early_before = early_acks;
+    for (int hold = 2; hold <= 4; hold++) begin
+      for (int shift = 0; shift <= 2; shift++) begin
+        for (int step = 0; step < 9; step++) begin
+          if (stale == 0) begin
+            a = (a + 3) % 8;
+            reg_write(SLOT_CFG + 8'(a), STALE_WORD);
+            reg_expect(SLOT_CFG + 8'(a), STALE_WORD, 32'h07FF_003F, "reg_drop, word for reg_rdata");
+            stale = STALE_WORD;
+          end
+          b = (a + 1 + trials % 7) % 8;
+          word = 32'(slot_cfg_word(1 << (trials % 3), trials % 8, 1 + (53 * trials) % 2000, 1'b0));
+          reset_under_hold(a, b, word, hold, shift, 1.5 + 3.3 * step, 2 + (step + hold + shift) % 3, redone);
+          a = b;
+          stale = redone ? word : 32'h0;
+          trials++;
+        end
+      end
+    end
+    note($sformatf("reg_drop: %0d resets under a held write, repeat dropped %0d, repeat acknowledged %0d, not repeated %0d, reads acknowledged at edges %0d to %0d, %0d early",
+                   trials, drop_classes[0], drop_classes[1], drop_classes[2], latency_min[0], latency_max[0],
+                   early_acks - early_before));
+    if (drop_classes[0] < 36) fail($sformatf("bench: reg_drop dropped only %0d repeats", drop_classes[0]));
+    if (drop_classes[2] < 4) fail($sformatf("bench: reg_drop left only %0d writes not repeated", drop_classes[2]));
+    for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'h0);
+
+    // Writes dropped without reset over the cfg_clk to core_clk phase
+    reg_expect(SCHED_PTR, 32'h0, 32'h3FF, "reg_drop, SCHED_PTR before the drops");
+    trials = 0;
+    early_before = early_acks;
+    for (int pointer = 0; pointer < 2; pointer++) begin
+      for (int edges_high = 1; edges_high <= 2; edges_high++) begin
+        for (int bin = 0; bin < PHASE_BINS; bin++) begin
+          b = trials % 8;
+          word = pointer == 1 ? {16'h0, 16'(trials)}
+                              : 32'(slot_cfg_word(1 << (trials % 3), (trials + 2) % 8, 1 + (97 * trials) % 2000, 1'b0));
+          drop_then_read(pointer == 1, b, word, edges_high, bin, pointer == 1 ? 32'(entry + 1) : word, placed);
+          if (pointer == 1 && placed) entry++;
+          trials++;
+        end
+      end
+    end
+    foreach (drop_reached[pointer, edges_high, bin]) begin
+      if (drop_reached[pointer][edges_high][bin] == 0) missing++;
+    end
+    note($sformatf("reg_drop: %0d writes dropped without reset, %0d of them placed in their phase bin, reads acknowledged at edges %0d to %0d, %0d early",
+                   trials, trials - missing, latency_min[1], latency_max[1], early_acks - early_before));
+    if (missing > 0) fail($sformatf("bench: reg_drop missed %0d of %0d phase cases", missing, trials));
+    core_clocks(100);
+    reg_expect(SCHED_PTR, 32'(entry), 32'h3FF, "reg_drop, SCHED_PTR after the drops");
+
+    for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'h0);
+    reg_write(SCHED_PTR, 32'h0);
+    check_reset_values(8'h00, "reg_drop, at the end");
+    check_error(32'h0, "reg_drop");
+  endtask
+
   // Level-2 lag 31 and level-3 lag 63 against the model, first with level-1 node 3 in
   // cycles 0 and 1 of every round and level 2 reading input 3 in cycle 3, then in shuffled
   // orders. Level-2 lags of 32 to 63 are refused.
@@ -2745,6 +2953,7 @@ module sfb_tb;
       "model": test_model();
       "clip": test_clip();
       "reg_core_reset": test_reg_core_reset();
+      "reg_drop": test_reg_drop();
       "lag_limit": test_lag_limit();
       "reenable": test_reenable();
       "wide_credit": test_wide_credit();
