@@ -237,14 +237,15 @@ run                       what it checks                                        
                           reg_req for 2, 3 or 4 more edges whatever reg_ack does.
                           Core reset falls 1.5 to 27.9 ns after E0 in 3.3 ns steps,
                           or one or two cfg_clk cycles later, and lasts 2, 3 or 4
-                          core_clk cycles in turn (81 cases). At the first edge that
-                          shows reg_ack low the host raises a read of SLOT_CFG[a],
-                          whose non-zero word reg_rdata still holds. The read
-                          returns 0. SLOT_CFG[b] holds the written word if reg_req
-                          was high at a cfg_clk edge after the reset fell, and 0
-                          otherwise. The sweep must drop at least 36 repeated writes
-                          before their reg_ack and leave at least 4 writes not
-                          repeated. Then, without a reset, SCHED_DATA writes at
+                          core_clk cycles in turn (81 cases). It lowers reg_req and
+                          raises a read of SLOT_CFG[a] at the first later edge that
+                          shows reg_ack low, while reg_rdata still holds the
+                          non-zero word of SLOT_CFG[a]. The read returns 0.
+                          SLOT_CFG[b] holds the written word if reg_req was high at
+                          a cfg_clk edge after the reset fell, and 0 otherwise. The
+                          sweep must drop at least 36 repeated writes before their
+                          reg_ack and leave at least 4 writes not repeated (72 and 9
+                          on the RTL). Then, without a reset, SCHED_DATA writes at
                           level 0 and SLOT_CFG writes are dropped one or two edges
                           after reg_req rises, each followed by a read at the next
                           edge, with edge 0 of the write placed in each sixteenth of
