@@ -2303,7 +2303,6 @@ module sfb_tb;
   endtask
 
   task automatic test_reg_drop();
-    logic [31:0] data;
     logic [31:0] stale = '0;
     logic [31:0] word;
     int a = 0;
