@@ -62,7 +62,7 @@
       "+test=mixed,stop_swap",
       "+test=wide8,wide_credit",
       "+test=reconfig,reenable",
-      "+test=core_reset,reg_core_reset",
+      "+test=core_reset,reg_core_reset,reg_early_ack",
       "+test=cfg_reset,reg_drop",
       "+test=quiet,lag_limit",
       "+test=mbist",

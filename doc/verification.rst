@@ -114,8 +114,8 @@ Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
 tests separated by commas, which run in turn, each from a full reset and
 with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
 ``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
-``reg_core_reset`` after ``core_reset``, ``reg_drop`` after ``cfg_reset``
-and ``lag_limit`` after ``quiet``.
+``reg_core_reset`` and ``reg_early_ack`` after ``core_reset``, and
+``lag_limit`` after ``quiet``.
 The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
 so the slot underflows with some of its units filled. The gap is given to the
@@ -231,7 +231,7 @@ run                       what it checks                                        
                           no reg_ack and is still done once after the reset
                           (SLOT_CFG reads its word), and the next write is
                           taken and reads back.
-``+test=reg_drop``        dropped requests, each followed at once by the next         dropped request,
+``+test=reg_early_ack``   dropped requests, each followed at once by the next         dropped request,
                           request, with cfg_rst_n high. A SLOT_CFG[b] write is        MR-12
                           acknowledged at cfg_clk edge E0, and the host holds
                           reg_req for 2, 3 or 4 more edges whatever reg_ack does.
@@ -397,17 +397,14 @@ Not checked
   within 4 cycles.
 - Which access an acknowledge at the third cfg_clk edge or later belongs to.
   The monitor sees only when reg_ack rises, so an acknowledge of a dropped
-  access that came that late would be caught only by the read data. On the
-  register port before the mend, ``+test=reg_drop`` read the right data in
-  every case at the rated clocks and failed on 55 early acknowledges alone
-  (in 23 of its 81 core resets and 32 of its 64 writes dropped without
-  reset).
+  access that came that late would be caught only by the read data, and at
+  the rated clocks the read data can be right by chance.
 - The earliest acknowledge in test mode, where the cfg_clk domain runs on
   core_clk.
 - A repeat after a core reset that is acknowledged before the host drops it.
-  With holds of 2 to 4 edges ``+test=reg_drop`` reaches none, and
+  With holds of 2 to 4 edges ``+test=reg_early_ack`` reaches none, and
   ``+test=reg_core_reset`` covers it with its slow host.
 - A SLOT_CFG write done twice, which reads the same as one done once. Only
-  the SCHED_DATA cases of ``+test=reg_drop`` count how often a dropped write
+  the SCHED_DATA cases of ``+test=reg_early_ack`` count how often a dropped write
   was done. The reset lengths are taken in turn over the offsets, not
   crossed with them.

@@ -2204,7 +2204,7 @@ module sfb_tb;
     bit reset_fell = 1'b0;
     bit request_held = 1'b0;
     bit acked_again = 1'b0;
-    string what = $sformatf("reg_drop: hold %0d, reset %0.1f ns after reg_ack for %0d cycles", hold,
+    string what = $sformatf("reg_early_ack: hold %0d, reset %0.1f ns after reg_ack for %0d cycles", hold,
                             shift * CFG_PERIOD + offset, length);
 
     reg_begin(1'b1, address, word);
@@ -2265,7 +2265,7 @@ module sfb_tb;
     logic [31:0] data;
     real phase;
     int tries = 0;
-    string what = $sformatf("reg_drop: %s write dropped after %0d edges, phase bin %0d",
+    string what = $sformatf("reg_early_ack: %s write dropped after %0d edges, phase bin %0d",
                             pointer ? "SCHED_DATA" : "SLOT_CFG", edges_high, bin);
 
     do begin
@@ -2302,7 +2302,7 @@ module sfb_tb;
     end
   endtask
 
-  task automatic test_reg_drop();
+  task automatic test_reg_early_ack();
     logic [31:0] stale = '0;
     logic [31:0] word;
     int a = 0;
@@ -2322,7 +2322,7 @@ module sfb_tb;
           if (stale == 0) begin
             a = (a + 3) % 8;
             reg_write(SLOT_CFG + 8'(a), STALE_WORD);
-            reg_expect(SLOT_CFG + 8'(a), STALE_WORD, 32'h07FF_003F, "reg_drop, word for reg_rdata");
+            reg_expect(SLOT_CFG + 8'(a), STALE_WORD, 32'h07FF_003F, "reg_early_ack, word for reg_rdata");
             stale = STALE_WORD;
           end
           b = (a + 1 + trials % 7) % 8;
@@ -2334,15 +2334,15 @@ module sfb_tb;
         end
       end
     end
-    note($sformatf("reg_drop: %0d resets under a held write, repeat dropped %0d, repeat acknowledged %0d, not repeated %0d, reads acknowledged at edges %0d to %0d, %0d early",
+    note($sformatf("reg_early_ack: %0d resets under a held write, repeat dropped %0d, repeat acknowledged %0d, not repeated %0d, reads acknowledged at edges %0d to %0d, %0d early",
                    trials, drop_classes[0], drop_classes[1], drop_classes[2], latency_min[0], latency_max[0],
                    early_acks - early_before));
-    if (drop_classes[0] < 36) fail($sformatf("bench: reg_drop dropped only %0d repeats", drop_classes[0]));
-    if (drop_classes[2] < 4) fail($sformatf("bench: reg_drop left only %0d writes not repeated", drop_classes[2]));
+    if (drop_classes[0] < 36) fail($sformatf("bench: reg_early_ack dropped only %0d repeats", drop_classes[0]));
+    if (drop_classes[2] < 4) fail($sformatf("bench: reg_early_ack left only %0d writes not repeated", drop_classes[2]));
     for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'h0);
 
     // Writes dropped without reset over the cfg_clk to core_clk phase
-    reg_expect(SCHED_PTR, 32'h0, 32'h3FF, "reg_drop, SCHED_PTR before the drops");
+    reg_expect(SCHED_PTR, 32'h0, 32'h3FF, "reg_early_ack, SCHED_PTR before the drops");
     trials = 0;
     early_before = early_acks;
     for (int pointer = 0; pointer < 2; pointer++) begin
@@ -2360,16 +2360,16 @@ module sfb_tb;
     foreach (drop_reached[pointer, edges_high, bin]) begin
       if (drop_reached[pointer][edges_high][bin] == 0) missing++;
     end
-    note($sformatf("reg_drop: %0d writes dropped without reset, %0d of them placed in their phase bin, reads acknowledged at edges %0d to %0d, %0d early",
+    note($sformatf("reg_early_ack: %0d writes dropped without reset, %0d of them placed in their phase bin, reads acknowledged at edges %0d to %0d, %0d early",
                    trials, trials - missing, latency_min[1], latency_max[1], early_acks - early_before));
-    if (missing > 0) fail($sformatf("bench: reg_drop missed %0d of %0d phase cases", missing, trials));
+    if (missing > 0) fail($sformatf("bench: reg_early_ack missed %0d of %0d phase cases", missing, trials));
     core_clocks(100);
-    reg_expect(SCHED_PTR, 32'(entry), 32'h3FF, "reg_drop, SCHED_PTR after the drops");
+    reg_expect(SCHED_PTR, 32'(entry), 32'h3FF, "reg_early_ack, SCHED_PTR after the drops");
 
     for (int s = 0; s < 8; s++) reg_write(SLOT_CFG + 8'(s), 32'h0);
     reg_write(SCHED_PTR, 32'h0);
-    check_reset_values(8'h00, "reg_drop, at the end");
-    check_error(32'h0, "reg_drop");
+    check_reset_values(8'h00, "reg_early_ack, at the end");
+    check_error(32'h0, "reg_early_ack");
   endtask
 
   // Level-2 lag 31 and level-3 lag 63 against the model, first with level-1 node 3 in
@@ -2952,7 +2952,7 @@ module sfb_tb;
       "model": test_model();
       "clip": test_clip();
       "reg_core_reset": test_reg_core_reset();
-      "reg_drop": test_reg_drop();
+      "reg_early_ack": test_reg_early_ack();
       "lag_limit": test_lag_limit();
       "reenable": test_reenable();
       "wide_credit": test_wide_credit();
