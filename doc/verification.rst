@@ -53,6 +53,11 @@ Checks made in every run:
 - for each slot, credits received minus samples sent never above its grant
   of 127·w + 1, and equal to it again once the slot has drained;
 - reg_ack low 1 ns after core_rst_n falls, and never rising while it is low;
+- reg_ack rising only at a cfg_clk edge that sees reg_req high, and no
+  earlier than the third edge after the first edge that sees reg_req high
+  (outside test mode). The bench changes reg_req 1 ns after an edge, so a
+  request raised after edge n counts from edge n + 1, and a rise belongs to
+  the last edge before it;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
   write that clears run, for returns of reads already made), and none for a
   slot that holds no entries;
@@ -109,7 +114,8 @@ Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
 tests separated by commas, which run in turn, each from a full reset and
 with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
 ``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
-``reg_core_reset`` after ``core_reset`` and ``lag_limit`` after ``quiet``.
+``reg_core_reset`` and ``reg_early_ack`` after ``core_reset``, and
+``lag_limit`` after ``quiet``.
 The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
 so the slot underflows with some of its units filled. The gap is given to the
@@ -222,8 +228,30 @@ run                       what it checks                                        
                           high, after) at least twice and redo at least four
                           acknowledged accesses. Last, a write request raised
                           during a core reset and dropped before it ends gets
-                          no reg_ack, and the next write is taken and reads
-                          back.
+                          no reg_ack and is still done once after the reset
+                          (SLOT_CFG reads its word), and the next write is
+                          taken and reads back.
+``+test=reg_early_ack``   dropped requests, each followed at once by the next         dropped request,
+                          request, with cfg_rst_n high. A SLOT_CFG[b] write is        MR-12
+                          acknowledged at cfg_clk edge E0, and the host holds
+                          reg_req for 2, 3 or 4 more edges whatever reg_ack does.
+                          Core reset falls 1.5 to 27.9 ns after E0 in 3.3 ns steps,
+                          or one or two cfg_clk cycles later, and lasts 2, 3 or 4
+                          core_clk cycles in turn (81 cases). It lowers reg_req and
+                          raises a read of SLOT_CFG[a] at the first later edge that
+                          shows reg_ack low, while reg_rdata still holds the
+                          non-zero word of SLOT_CFG[a]. The read returns 0.
+                          SLOT_CFG[b] holds the written word if reg_req was high at
+                          a cfg_clk edge after the reset fell, and 0 otherwise. The
+                          sweep must drop at least 36 repeated writes before their
+                          reg_ack and leave at least 4 writes not repeated (72 and 9
+                          on the RTL). Then, without a reset, SCHED_DATA writes at
+                          level 0 and SLOT_CFG writes are dropped one or two edges
+                          after reg_req rises, each followed by a read at the next
+                          edge, with edge 0 of the write placed in each sixteenth of
+                          the core_clk period (64 cases, all must be reached).
+                          SCHED_PTR moves on by exactly one for each dropped write,
+                          and SLOT_CFG reads the dropped word.
 ``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
                           and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
                           first in an 8x1 schedule with level-1 node 3 in cycles
@@ -367,3 +395,16 @@ Not checked
   in ``+test=mbist`` the first 64 rounds of outputs are not compared.
 - The reset synchronisers' timing in test mode, beyond sw_ready coming back
   within 4 cycles.
+- Which access an acknowledge at the third cfg_clk edge or later belongs to.
+  The monitor sees only when reg_ack rises, so an acknowledge of a dropped
+  access that came that late would be caught only by the read data, and at
+  the rated clocks the read data can be right by chance.
+- The earliest acknowledge in test mode, where the cfg_clk domain runs on
+  core_clk.
+- A repeat after a core reset that is acknowledged before the host drops it.
+  With holds of 2 to 4 edges ``+test=reg_early_ack`` reaches none, and
+  ``+test=reg_core_reset`` covers it with its slow host.
+- A SLOT_CFG write done twice, which reads the same as one done once. Only
+  the SCHED_DATA cases of ``+test=reg_early_ack`` count how often a dropped write
+  was done. The reset lengths are taken in turn over the offsets, not
+  crossed with them.
