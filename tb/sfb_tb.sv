@@ -2129,6 +2129,38 @@ module sfb_tb;
     check_error(32'h0, "reg_core_reset");
   endtask
 
+  // ===================================================================
+  // REGISTER REQUEST DROPS
+  // ===================================================================
+
+  // A rise of reg_ack is counted at the last rising edge of the block's cfg clock at or
+  // before it (cfg_clk, or core_clk in test mode), since reg_ack leaves a flop on that
+  // clock. That edge sees reg_req as it stood just before it. The bench never changes
+  // reg_req on an edge of either clock (the host drives it 1 ns or more after a cfg_clk
+  // edge), so the value read when the edge wakes this block is the one the block sampled,
+  // whichever of the edge and the rise the simulator runs first. Rises count from the first
+  // release of cfg_rst_n, so that the random start of a netlist is not judged.
+  wire ack_rule_clock = test_mode ? core_clk : cfg_clk;
+  logic ack_rule_clock_last = 1'b0;
+  logic ack_rule_request = 1'b0;             // reg_req at the last edge
+  realtime ack_rule_edge = 0.0;
+  logic ack_rule_last = 1'b0;
+  bit ack_rule_on = 1'b0;
+
+  always @(posedge ack_rule_clock or negedge ack_rule_clock or posedge reg_ack or negedge reg_ack
+           or posedge cfg_rst_n) begin
+    if (cfg_rst_n === 1'b1) ack_rule_on = 1'b1;
+    if (ack_rule_clock === 1'b1 && ack_rule_clock_last !== 1'b1) begin
+      ack_rule_request = reg_req;
+      ack_rule_edge = $realtime;
+    end
+    ack_rule_clock_last = ack_rule_clock;
+    if (ack_rule_on && reg_ack === 1'b1 && ack_rule_last === 1'b0 && ack_rule_request !== 1'b1) begin
+      fail($sformatf("reg_ack rose at the cfg clock edge of %0t ns, which saw reg_req low", ack_rule_edge));
+    end
+    ack_rule_last = reg_ack;
+  end
+
   // Level-2 lag 31 and level-3 lag 63 against the model, first with level-1 node 3 in
   // cycles 0 and 1 of every round and level 2 reading input 3 in cycle 3, then in shuffled
   // orders. Level-2 lags of 32 to 63 are refused.
