@@ -2161,6 +2161,365 @@ module sfb_tb;
     ack_rule_last = reg_ack;
   end
 
+  localparam int DROP_PHASES = 6;            // start phases of the drop sweep over a core_clk period
+  localparam int RESET_PHASES = 3;
+  localparam int QUIET_EDGES = 6;            // idle cfg_clk cycles before each case
+  localparam int PULSE_NS = 25;              // a request that no edge sees
+  localparam real PHASE_GUARD = 0.1;         // ns between the edges of a repeated access
+  localparam real REPEAT_TOLERANCE = 0.05;   // ns of phase drift between an access and its repeat
+
+  int drop_count = 0;                        // SCHED_DATA writes done, as SCHED_PTR must show
+  int drop_cases = 0;
+  int drop_acked = 0;                        // first writes acknowledged before their drop
+  int drop_unacked = 0;
+  int next_taken = 0;                        // next writes dropped while waiting, found done
+  int next_untaken = 0;
+  int reset_trials = 0;
+  int reset_either[2][2] = '{default: '{default: 0}}; // [held][done once more], where both are allowed
+  string next_names[4] = '{"write", "read", "write dropped after 1 edge", "write dropped after 3 edges"};
+
+  // Phase of a cfg_clk edge after core_clk, 0 on a core_clk edge
+  function automatic real core_phase(realtime moment);
+    real offset = moment - core_edge_time;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  function automatic bit phase_in(realtime moment, int bin, int phases);
+    return int'($floor(core_phase(moment) * phases / core_period)) == bin;
+  endfunction
+
+  // No core_clk edge within PHASE_GUARD of `count` cfg_clk edges from `first`
+  function automatic bit edges_clear(realtime first, int count);
+    for (int k = 0; k < count; k++) begin
+      real phase = core_phase(first + k * CFG_PERIOD);
+      if (phase < PHASE_GUARD || phase > core_period - PHASE_GUARD) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // cfg_clk cycles after which the two clocks stand at nearly the same phase again
+  function automatic int repeat_edges();
+    for (int k = 40; k < 1000; k++) begin
+      real shift = k * CFG_PERIOD - core_period * $floor(k * CFG_PERIOD / core_period + 0.5);
+      if (shift < REPEAT_TOLERANCE && shift > -REPEAT_TOLERANCE) return k;
+    end
+    return 0;
+  endfunction
+
+  // Writes done since drop_count, from a SCHED_PTR read. The level field stays 0.
+  function automatic int writes_since(logic [31:0] data, string what);
+    if (data[9:8] !== 2'b00 || ^data[7:0] === 1'bx) fail($sformatf("%s: SCHED_PTR reads %08h", what, data));
+    return int'(8'(data[7:0] - 8'(drop_count)));
+  endfunction
+
+  // Leaves the host 1 ns after the edge before the first edge whose phase lies in `bin`.
+  // The quiet cycles first let the core's acknowledge of the last access fall, so the
+  // port is idle at that edge.
+  task automatic wait_phase(input int bin, input int phases);
+    int waited = 0;
+    repeat (QUIET_EDGES) cfg_edge();
+    while (!phase_in($realtime - 1.0 + CFG_PERIOD, bin, phases)) begin
+      cfg_edge();
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("bench: no cfg_clk edge in phase bin %0d of %0d", bin, phases));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] sched_data_word();
+    return 32'h8000 | 32'(drop_count * 37 % 1024);
+  endfunction
+
+  // Held access from now until reg_ack has fallen
+  task automatic held_access(input logic [7:0] address, input bit write, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_finish(address, read_data);
+  endtask
+
+  // Held write that returns the edge of its reg_ack, counted from the first edge that saw
+  // reg_req high
+  task automatic timed_write(output int latency);
+    logic [31:0] unused;
+    latency = -1;
+    reg_addr = SCHED_DATA;
+    reg_we = 1'b1;
+    reg_wdata = sched_data_word();
+    reg_req = 1'b1;
+    for (int k = 0; k < ACCESS_TIMEOUT && latency < 0; k++) begin
+      cfg_edge();
+      if (reg_ack === 1'b1) latency = k;
+    end
+    if (latency < 0) begin
+      fail("reg_drop: no reg_ack for a SCHED_DATA write");
+      $display("BENCH FAIL register port hung");
+      $finish;
+    end
+    if (latency < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the request was taken", latency));
+    reg_finish(SCHED_DATA, unused);
+    drop_count++;
+  endtask
+
+  // Raises a request now, 1 ns after an edge, holds it for `edges` edges and lowers it 1 ns
+  // after the last of them. With no edges, reg_req is a pulse between two edges. The host
+  // then waits for reg_ack to fall if it came, or else for one edge that sees reg_req low.
+  // A decoy puts a SCHED_PTR write on the bus at the drop.
+  task automatic drop_request(input logic [7:0] address, input bit write, input logic [31:0] data,
+                              input int edges, input bit decoy, output bit acked);
+    int waited = 0;
+    acked = 1'b0;
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    if (edges == 0) #(PULSE_NS);
+    for (int k = 0; k < edges; k++) begin
+      cfg_edge();
+      if (reg_ack === 1'b1 && !acked) begin
+        acked = 1'b1;
+        if (k < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the first edge that saw reg_req", k));
+      end
+    end
+    reg_req = 1'b0;
+    if (decoy) begin
+      reg_addr = SCHED_PTR;
+      reg_we = 1'b1;
+      reg_wdata = 32'h0000_00C3;
+    end
+    if (!acked) cfg_edge();
+    while (reg_ack !== 1'b0) begin
+      cfg_edge();
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail("reg_drop: reg_ack stuck high after a request was lowered");
+        $display("BENCH FAIL register port hung");
+        $finish;
+      end
+    end
+  endtask
+
+  // One case of the drop sweep. The write is seen high at `edges` edges from E0, where the
+  // port is idle, so for edges > 0 it is taken at E0 and done exactly once, acknowledged or
+  // not. Its reg_ack can come only at E0 + 3 or later and at an edge that sees reg_req high,
+  // so never for edges of 3 or fewer. A pulse that no edge sees (edges = 0) is never taken.
+  // The next request waits for the port. Held, it is done once, and a read of SCHED_PTR
+  // returns every write before it. Dropped while it waits, it may or may not have been
+  // taken, which the port cannot show, so the count may grow by one or not. It must grow
+  // if the write was acknowledged, or if the port was idle at its first edge.
+  task automatic drop_case(input int edges, input int bin, input int next, input int gap, input bit decoy);
+    logic [31:0] data;
+    bit acked;
+    bit next_acked;
+    int done;
+    string what = $sformatf("reg_drop, drop after %0d edges, phase bin %0d, next %s %0d edges later%s", edges, bin,
+                            next_names[next], gap + 1, decoy ? ", bus changed at the drop" : "");
+
+    wait_phase(bin, DROP_PHASES);
+    drop_request(SCHED_DATA, 1'b1, sched_data_word(), edges, decoy, acked);
+    if (edges > 0) drop_count++;
+    if (acked) drop_acked++;
+    else if (edges > 0) drop_unacked++;
+    repeat (gap) cfg_edge();
+
+    case (next)
+      0: begin
+        held_access(SCHED_DATA, 1'b1, sched_data_word(), data);
+        drop_count++;
+      end
+      1: begin
+        held_access(SCHED_PTR, 1'b0, '0, data);
+        done = writes_since(data, what);
+        if (done != 0) fail($sformatf("%s: the read returned %0d writes too many", what, done));
+      end
+      default: begin
+        drop_request(SCHED_DATA, 1'b1, sched_data_word(), next == 2 ? 1 : 3, 1'b0, next_acked);
+        held_access(SCHED_PTR, 1'b0, '0, data);
+        done = writes_since(data, what);
+        if (done > 1 || (done == 0 && (next_acked || edges == 0))) begin
+          fail($sformatf("%s: the dropped next write was done %0d times%s", what, done,
+                         next_acked ? ", though acknowledged" : edges == 0 ? ", though the port was idle" : ""));
+        end else if (edges > 0 && !next_acked) begin
+          if (done == 1) next_taken++;
+          else next_untaken++;
+        end
+        drop_count += done;
+      end
+    endcase
+
+    held_access(SCHED_PTR, 1'b0, '0, data);
+    done = writes_since(data, what);
+    if (done != 0) begin
+      fail($sformatf("%s: SCHED_PTR reads %02h, expected %02h", what, data[7:0], 8'(drop_count)));
+      drop_count += done;
+    end
+    drop_cases++;
+  endtask
+
+  // cfg reset alone under one SCHED_DATA write, at a point of it given by `point`: before
+  // the first edge that sees reg_req (0), after it (1), two edges before reg_ack (2), one
+  // edge before reg_ack (3), or while reg_ack is high (4). A held host keeps reg_req up
+  // through the reset, another lowers it during the reset and raises a request in the first
+  // cycle after the release. The write is first made undisturbed at a phase where no
+  // core_clk edge comes near a cfg_clk edge, and made again when both clocks stand at that
+  // phase once more, so up to the reset it runs the same and reaches reg_ack at the same
+  // edge A. Read data is steady in the core for two cfg_clk cycles when reg_ack is taken, so
+  // the core has done the access by the edge before A (points 3 and 4). Before the first
+  // edge the cfg logic has not taken the request (point 0). In between, the two rows of the
+  // Resets table cannot be told apart, so both counts are accepted and tallied.
+  task automatic reset_trial(input int point, input bit held, input int bin, input real delay, input int length,
+                             input bit next_early, input bit next_write);
+    int repeat_after = repeat_edges();
+    realtime first_edge;
+    realtime trial_edge;
+    int latency;
+    int offset;
+    int least;
+    int done;
+    bit found = 1'b0;
+    logic [31:0] word;
+    logic [31:0] data;
+    string what;
+
+    if (repeat_after == 0) begin
+      fail("bench: the clocks never return to one phase");
+      return;
+    end
+
+    // Undisturbed write
+    wait_phase(bin, RESET_PHASES);
+    for (int k = 0; k < 400 && !found; k++) begin
+      first_edge = $realtime - 1.0 + CFG_PERIOD;
+      found = phase_in(first_edge, bin, RESET_PHASES) && edges_clear(first_edge - CFG_PERIOD, 10) &&
+              edges_clear(first_edge + (repeat_after - 1) * CFG_PERIOD, 10);
+      if (!found) cfg_edge();
+    end
+    if (!found) fail($sformatf("bench: no clear start in phase bin %0d for a cfg reset trial", bin));
+    word = sched_data_word();
+    timed_write(latency);
+    offset = point == 0 ? -1 : point == 1 ? 0 : latency - 4 + point;
+    what = $sformatf("reg_drop, cfg reset %0.1f ns after edge E0%s%0d of a write acknowledged at E0+%0d, %s, %0d edges long",
+                     delay, offset < 0 ? "" : "+", offset, latency, held ? "request held" : "request lowered", length);
+
+    // The same write again, with the reset
+    trial_edge = first_edge + repeat_after * CFG_PERIOD;
+    while ($realtime < trial_edge - CFG_PERIOD) cfg_edge();
+    reg_addr = SCHED_DATA;
+    reg_we = 1'b1;
+    reg_wdata = word;
+    reg_req = 1'b1;
+    for (int k = 0; k <= offset; k++) cfg_edge();
+    #(delay - 1.0);
+    if (reg_ack !== (offset >= latency)) begin
+      fail($sformatf("%s: reg_ack is %b at the reset, the write did not repeat", what, reg_ack));
+    end
+    cfg_rst_n = 1'b0;
+    #1.0;
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high 1 ns into the reset", what));
+    for (int k = 0; k < length; k++) begin
+      cfg_edge();
+      if (!held && k == 0) begin
+        reg_req = 1'b0;
+        reg_addr = SCHED_PTR;
+        reg_wdata = 32'h0000_003C;
+      end
+    end
+    #(delay - 0.3);
+    cfg_rst_n = 1'b1;
+
+    // Requests are ignored for two edges after the release, so reg_ack cannot rise before
+    // the sixth edge
+    if (!held && next_early) begin
+      #0.5;
+      reg_addr = next_write ? SCHED_DATA : SCHED_PTR;
+      reg_we = next_write;
+      reg_wdata = sched_data_word();
+      reg_req = 1'b1;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      cfg_edge();
+      if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high at edge %0d after the release", what, k));
+      if (!held && !next_early && k == 1) begin
+        reg_addr = next_write ? SCHED_DATA : SCHED_PTR;
+        reg_we = next_write;
+        reg_wdata = sched_data_word();
+        reg_req = 1'b1;
+      end
+    end
+    reg_finish(reg_addr, data);
+    if (held || next_write) held_access(SCHED_PTR, 1'b0, '0, data);
+
+    // Writes done by the interrupted request
+    least = (held ? 1 : 0) + (offset >= 0 ? 1 : 0);
+    done = writes_since(data, what) - (!held && next_write ? 1 : 0);
+    if (offset < 0 ? done != (held ? 1 : 0) : offset >= latency - 1 ? done != least : done != least - 1 && done != least) begin
+      fail($sformatf("%s: the interrupted write was done %0d times", what, done));
+    end else if (offset >= 0 && offset < latency - 1) begin
+      reset_either[held][done - least + 1]++;
+    end
+    drop_count += done + (!held && next_write ? 1 : 0);
+
+    held_access(SCHED_PTR, 1'b0, '0, data);
+    done = writes_since(data, what);
+    if (done != 0) begin
+      fail($sformatf("%s: SCHED_PTR reads %02h, expected %02h", what, data[7:0], 8'(drop_count)));
+      drop_count += done;
+    end
+    reset_trials++;
+  endtask
+
+  task automatic test_reg_drop();
+    realtime started = $realtime;
+    realtime sweep_end;
+    int latency;
+    int latency_most = 0;
+
+    reg_expect(SCHED_PTR, 32'h0, 32'h3FF, "reg_drop, SCHED_PTR after reset");
+    drop_count = 0;
+
+    // reg_ack edge of an undisturbed write at each phase
+    for (int bin = 0; bin < DROP_PHASES; bin++) begin
+      wait_phase(bin, DROP_PHASES);
+      timed_write(latency);
+      if (latency > latency_most) latency_most = latency;
+    end
+
+    // Drop sweep
+    for (int edges = 0; edges <= latency_most + 3; edges++) begin
+      for (int bin = 0; bin < DROP_PHASES; bin++) begin
+        for (int next = 0; next < 4; next++) begin
+          for (int gap = 0; gap < 2; gap++) drop_case(edges, bin, next, gap, (edges + bin + gap) % 2 == 1);
+        end
+      end
+    end
+    sweep_end = $realtime;
+    note($sformatf("reg_drop: %0d drop cases in %0.1f us, reg_ack at most %0d edges after the request, first writes acknowledged %0d, dropped %0d; dropped next writes done %0d, not done %0d",
+                   drop_cases, (sweep_end - started) / 1000.0, latency_most, drop_acked, drop_unacked, next_taken,
+                   next_untaken));
+
+    // cfg reset under a held request
+    for (int bin = 0; bin < RESET_PHASES; bin++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int held = 1; held >= 0; held--) begin
+          for (int point = 0; point < 5; point++) begin
+            reset_trial(point, held[0], bin, late ? 25.0 : 5.0, (bin + late + point) % 2 ? 3 : 1,
+                        (bin + point) % 2 == 0, (late + point) % 2 == 1);
+          end
+        end
+      end
+    end
+    note($sformatf("reg_drop: %0d cfg reset trials in %0.1f us; where both are allowed, held requests done once %0d, twice %0d, lowered ones not done %0d, once %0d",
+                   reset_trials, ($realtime - sweep_end) / 1000.0, reset_either[1][0], reset_either[1][1],
+                   reset_either[0][0], reset_either[0][1]));
+
+    if (drop_acked == 0 || drop_unacked == 0) fail("bench: reg_drop never saw both an acknowledged and a dropped first write");
+    check_error(32'h0, "reg_drop");
+  endtask
+
   // Level-2 lag 31 and level-3 lag 63 against the model, first with level-1 node 3 in
   // cycles 0 and 1 of every round and level 2 reading input 3 in cycle 3, then in shuffled
   // orders. Level-2 lags of 32 to 63 are refused.
@@ -2741,6 +3100,7 @@ module sfb_tb;
       "model": test_model();
       "clip": test_clip();
       "reg_core_reset": test_reg_core_reset();
+      "reg_drop": test_reg_drop();
       "lag_limit": test_lag_limit();
       "reenable": test_reenable();
       "wide_credit": test_wide_credit();
