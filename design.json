@@ -63,7 +63,7 @@
       "+test=wide8,wide_credit",
       "+test=reconfig,reenable",
       "+test=core_reset,reg_core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset,reg_drop",
       "+test=quiet,lag_limit",
       "+test=mbist",
       "+test=credit",
