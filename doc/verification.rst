@@ -53,6 +53,10 @@ Checks made in every run:
 - for each slot, credits received minus samples sent never above its grant
   of 127·w + 1, and equal to it again once the slot has drained;
 - reg_ack low 1 ns after core_rst_n falls, and never rising while it is low;
+- reg_ack rising only at a cfg_clk edge (a core_clk edge in test mode) that saw
+  reg_req high. A rise is counted at the last rising edge at or before it, and
+  that edge saw reg_req as the bench drove it before the edge, since the bench
+  never changes reg_req on an edge;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
   write that clears run, for returns of reads already made), and none for a
   slot that holds no entries;
@@ -109,7 +113,8 @@ Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
 tests separated by commas, which run in turn, each from a full reset and
 with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
 ``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
-``reg_core_reset`` after ``core_reset`` and ``lag_limit`` after ``quiet``.
+``reg_core_reset`` after ``core_reset``, ``reg_drop`` after ``cfg_reset`` and
+``lag_limit`` after ``quiet``.
 The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
 so the slot underflows with some of its units filled. The gap is given to the
@@ -224,6 +229,32 @@ run                       what it checks                                        
                           during a core reset and dropped before it ends gets
                           no reg_ack, and the next write is taken and reads
                           back.
+``+test=reg_drop``        SCHED_DATA writes with the SCHED_PTR level at 0, counted    DR-3, MR-12,
+                          through SCHED_PTR. First, a write whose reg_req is seen     request drops
+                          high at 0 to 6 cfg_clk edges (0 is a pulse between two
+                          edges), at six start phases against core_clk, half of them
+                          with the bus changed at the drop. One or two edges later
+                          comes a held write, a held read of SCHED_PTR, or a write
+                          dropped after one or three edges while it waits for the
+                          port (336 cases). A taken write is done exactly once,
+                          acknowledged or not, a pulse never, and a write dropped
+                          within three edges gets no reg_ack. A next write dropped
+                          while it waits may or may not have been taken, so both
+                          counts are accepted and tallied, unless it was
+                          acknowledged or the port was idle at its first edge. Then
+                          cfg reset alone, one or three cycles long, under a write:
+                          before its first edge, just after it, two and one edges
+                          before reg_ack, and with reg_ack high. The host holds
+                          reg_req through the reset, or lowers it during the reset
+                          and raises an access in the first cycle after the release
+                          (60 trials). Each write runs undisturbed first and again
+                          78 cycles later, at the same phase to within 30 ps and
+                          clear of core_clk edges, so it reaches reg_ack at the same
+                          edge. No reg_ack 1 ns into the reset or at the first five
+                          edges after the release. A held write is done once if the
+                          reset came before its first edge and twice from one edge
+                          before reg_ack, a lowered one not at all or once. In
+                          between both counts are accepted and tallied.
 ``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
                           and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
                           first in an 8x1 schedule with level-1 node 3 in cycles
@@ -367,3 +398,15 @@ Not checked
   in ``+test=mbist`` the first 64 rounds of outputs are not compared.
 - The reset synchronisers' timing in test mode, beyond sw_ready coming back
   within 4 cycles.
+- Whether a request that the host drops while it waits for the port was
+  taken, and which row of the Resets table of :doc:`interface` applies to a
+  cfg reset between the edge that takes a request and two edges before
+  reg_ack. The port shows neither, so ``+test=reg_drop`` accepts both counts
+  there and reports how often each occurred.
+- The reset trials of ``+test=reg_drop`` rely on a write made twice at the
+  same phase reaching reg_ack at the same edge, which holds in a zero-delay
+  simulation. A trial whose repeat differs fails rather than passes.
+- ``+test=reg_drop`` runs with run at 0 and no traffic, and takes the port as
+  idle after six quiet cfg_clk cycles, a gap that the documents do not state.
+  Its drops are made 1 ns after an edge, so a drop close to the edge is not
+  tried.
