@@ -2316,8 +2316,14 @@ module sfb_tb;
     bit acked;
     bit next_acked;
     int done;
-    string what = $sformatf("reg_drop, drop after %0d edges, phase bin %0d, next %s %0d edges later%s", edges, bin,
-                            next_names[next], gap + 1, decoy ? ", bus changed at the drop" : "");
+    string what;
+    string reason;
+
+    // Texts are built by assignment, because a ternary of two string literals pads the
+    // shorter one with spaces
+    what = $sformatf("reg_drop, write lowered before edge E0+%0d, phase bin %0d, next %s, gap %0d", edges, bin,
+                     next_names[next], gap + 1);
+    if (decoy) what = {what, ", bus changed at the drop"};
 
     wait_phase(bin, DROP_PHASES);
     drop_request(SCHED_DATA, 1'b1, sched_data_word(), edges, decoy, acked);
@@ -2341,8 +2347,10 @@ module sfb_tb;
         held_access(SCHED_PTR, 1'b0, '0, data);
         done = writes_since(data, what);
         if (done > 1 || (done == 0 && (next_acked || edges == 0))) begin
-          fail($sformatf("%s: the dropped next write was done %0d times%s", what, done,
-                         next_acked ? ", though acknowledged" : edges == 0 ? ", though the port was idle" : ""));
+          reason = "";
+          if (next_acked) reason = ", though acknowledged";
+          else if (edges == 0) reason = ", though the port was idle";
+          fail($sformatf("%s: the dropped next write was done %0d times%s", what, done, reason));
         end else if (edges > 0 && !next_acked) begin
           if (done == 1) next_taken++;
           else next_untaken++;
@@ -2383,6 +2391,8 @@ module sfb_tb;
     bit found = 1'b0;
     logic [31:0] word;
     logic [31:0] data;
+    string reset_edge;
+    string host;
     string what;
 
     if (repeat_after == 0) begin
@@ -2402,8 +2412,11 @@ module sfb_tb;
     word = sched_data_word();
     timed_write(latency);
     offset = point == 0 ? -1 : point == 1 ? 0 : latency - 4 + point;
-    what = $sformatf("reg_drop, cfg reset %0.1f ns after edge E0%s%0d of a write acknowledged at E0+%0d, %s, %0d edges long",
-                     delay, offset < 0 ? "" : "+", offset, latency, held ? "request held" : "request lowered", length);
+    reset_edge = offset < 0 ? "E0-1" : $sformatf("E0+%0d", offset);
+    host = "request lowered";
+    if (held) host = "request held";
+    what = $sformatf("reg_drop, cfg reset %0.1f ns after edge %s of a write acknowledged at E0+%0d, %0d edges long, %s",
+                     delay, reset_edge, latency, length, host);
 
     // The same write again, with the reset
     trial_edge = first_edge + repeat_after * CFG_PERIOD;
