@@ -53,11 +53,12 @@ Checks made in every run:
 - for each slot, credits received minus samples sent never above its grant
   of 127·w + 1, and equal to it again once the slot has drained;
 - reg_ack low 1 ns after core_rst_n falls, and never rising while it is low;
-- reg_ack rising only at a cfg_clk edge that sees reg_req high, and no
-  earlier than the third edge after the first edge that sees reg_req high
-  (outside test mode). The bench changes reg_req 1 ns after an edge, so a
-  request raised after edge n counts from edge n + 1, and a rise belongs to
-  the last edge before it;
+- reg_ack rising only at an edge of the block's cfg clock (core_clk in test
+  mode) that sees reg_req high, and no earlier than the third cfg_clk edge
+  after the first edge that sees reg_req high (outside test mode). The bench
+  changes reg_req 1 ns after an edge and never on one, so a request raised
+  after edge n counts from edge n + 1, and a rise belongs to the last rising
+  edge at or before it;
 - no credit while sw_ready is low, none while run is 0 (16 cycles after the
   write that clears run, for returns of reads already made), and none for a
   slot that holds no entries;
@@ -114,7 +115,8 @@ Each run is short. Sign-off allows twelve runs, so ``+test`` also takes
 tests separated by commas, which run in turn, each from a full reset and
 with its own 4 ms watchdog. design.json runs ``stop_swap`` after ``mixed``,
 ``wide_credit`` after ``wide8``, ``reenable`` after ``reconfig``,
-``reg_core_reset`` and ``reg_early_ack`` after ``core_reset``, and
+``reg_core_reset`` and ``reg_early_ack`` after ``core_reset``, ``reg_drop``
+after ``cfg_reset``, and
 ``lag_limit`` after ``quiet``.
 The design review cases (DR-n, SR-n) are those of :doc:`design_review`. A forced
 gap pauses the switch for one slot part of the way into a round of that slot,
@@ -252,6 +254,32 @@ run                       what it checks                                        
                           the core_clk period (64 cases, all must be reached).
                           SCHED_PTR moves on by exactly one for each dropped write,
                           and SLOT_CFG reads the dropped word.
+``+test=reg_drop``        SCHED_DATA writes with the SCHED_PTR level at 0, counted    DR-3, MR-12,
+                          through SCHED_PTR. First, a write whose reg_req is seen     request drops
+                          high at 0 to 6 cfg_clk edges (0 is a pulse between two
+                          edges), at six start phases against core_clk, half of them
+                          with the bus changed at the drop. One or two edges later
+                          comes a held write, a held read of SCHED_PTR, or a write
+                          dropped after one or three edges while it waits for the
+                          port (336 cases). A taken write is done exactly once,
+                          acknowledged or not, a pulse never, and a write dropped
+                          within three edges gets no reg_ack. A next write dropped
+                          while it waits may or may not have been taken, so both
+                          counts are accepted and tallied, unless it was
+                          acknowledged or the port was idle at its first edge. Then
+                          cfg reset alone, one or three cycles long, under a write:
+                          before its first edge, just after it, two and one edges
+                          before reg_ack, and with reg_ack high. The host holds
+                          reg_req through the reset, or lowers it during the reset
+                          and raises an access in the first cycle after the release
+                          (60 trials). Each write runs undisturbed first and again
+                          78 cycles later, at the same phase to within 30 ps and
+                          clear of core_clk edges, so it reaches reg_ack at the same
+                          edge. No reg_ack 1 ns into the reset or at the first five
+                          edges after the release. A held write is done once if the
+                          reset came before its first edge and twice from one edge
+                          before reg_ack, a lowered one not at all or once. In
+                          between both counts are accepted and tallied.
 ``+test=lag_limit``       level-2 lags of 31, 0, 17 and 31 on inputs 0 to 3           level-2 lag limit,
                           and level-3 lags of 63 and 17, against the model,           MR-2, MR-13
                           first in an 8x1 schedule with level-1 node 3 in cycles
@@ -408,3 +436,15 @@ Not checked
   the SCHED_DATA cases of ``+test=reg_early_ack`` count how often a dropped write
   was done. The reset lengths are taken in turn over the offsets, not
   crossed with them.
+- Whether a request that the host drops while it waits for the port was
+  taken, and which row of the Resets table of :doc:`interface` applies to a
+  cfg reset between the edge that takes a request and two edges before
+  reg_ack. The port shows neither, so ``+test=reg_drop`` accepts both counts
+  there and reports how often each occurred.
+- The reset trials of ``+test=reg_drop`` rely on a write made twice at the
+  same phase reaching reg_ack at the same edge, which holds in a zero-delay
+  simulation. A trial whose repeat differs fails rather than passes.
+- ``+test=reg_drop`` runs with run at 0 and no traffic, and takes the port as
+  idle after six quiet cfg_clk cycles, a gap that the documents do not state.
+  Its drops are made 1 ns after an edge, so a drop close to the edge is not
+  tried.
