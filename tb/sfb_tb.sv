@@ -2185,174 +2185,6 @@ module sfb_tb;
       waited++;
       if (waited > ACCESS_TIMEOUT) begin
         fail($sformatf("reg_ack not %0b for the access to 0x%02h", level, address));
-  // ===================================================================
-  // REGISTER REQUEST DROPS
-  // ===================================================================
-
-  // A rise of reg_ack is counted at the last rising edge of the block's cfg clock at or
-  // before it (cfg_clk, or core_clk in test mode), since reg_ack leaves a flop on that
-  // clock. That edge sees reg_req as it stood just before it. The bench never changes
-  // reg_req on an edge of either clock (the host drives it 1 ns or more after a cfg_clk
-  // edge), so the value read when the edge wakes this block is the one the block sampled,
-  // whichever of the edge and the rise the simulator runs first. Rises count from the first
-  // release of cfg_rst_n, so that the random start of a netlist is not judged.
-  wire ack_rule_clock = test_mode ? core_clk : cfg_clk;
-  logic ack_rule_clock_last = 1'b0;
-  logic ack_rule_request = 1'b0;             // reg_req at the last edge
-  realtime ack_rule_edge = 0.0;
-  logic ack_rule_last = 1'b0;
-  bit ack_rule_on = 1'b0;
-
-  always @(posedge ack_rule_clock or negedge ack_rule_clock or posedge reg_ack or negedge reg_ack
-           or posedge cfg_rst_n) begin
-    if (cfg_rst_n === 1'b1) ack_rule_on = 1'b1;
-    if (ack_rule_clock === 1'b1 && ack_rule_clock_last !== 1'b1) begin
-      ack_rule_request = reg_req;
-      ack_rule_edge = $realtime;
-    end
-    ack_rule_clock_last = ack_rule_clock;
-    if (ack_rule_on && reg_ack === 1'b1 && ack_rule_last === 1'b0 && ack_rule_request !== 1'b1) begin
-      fail($sformatf("reg_ack rose at the cfg clock edge of %0t ns, which saw reg_req low", ack_rule_edge));
-    end
-    ack_rule_last = reg_ack;
-  end
-
-  localparam int DROP_PHASES = 6;            // start phases of the drop sweep over a core_clk period
-  localparam int RESET_PHASES = 3;
-  localparam int QUIET_EDGES = 6;            // idle cfg_clk cycles before each case
-  localparam int PULSE_NS = 25;              // a request that no edge sees
-  localparam real PHASE_GUARD = 0.1;         // ns between the edges of a repeated access
-  localparam real REPEAT_TOLERANCE = 0.05;   // ns of phase drift between an access and its repeat
-
-  int drop_count = 0;                        // SCHED_DATA writes done, as SCHED_PTR must show
-  int drop_cases = 0;
-  int drop_acked = 0;                        // first writes acknowledged before their drop
-  int drop_unacked = 0;
-  int next_taken = 0;                        // next writes dropped while waiting, found done
-  int next_untaken = 0;
-  int reset_trials = 0;
-  int reset_either[2][2] = '{default: '{default: 0}}; // [held][done once more], where both are allowed
-  string next_names[4] = '{"write", "read", "write dropped after 1 edge", "write dropped after 3 edges"};
-
-  // Phase of a cfg_clk edge after core_clk, 0 on a core_clk edge
-  function automatic real core_phase(realtime moment);
-    real offset = moment - core_edge_time;
-    return offset - core_period * $floor(offset / core_period);
-  endfunction
-
-  function automatic bit phase_in(realtime moment, int bin, int phases);
-    return int'($floor(core_phase(moment) * phases / core_period)) == bin;
-  endfunction
-
-  // No core_clk edge within PHASE_GUARD of `count` cfg_clk edges from `first`
-  function automatic bit edges_clear(realtime first, int count);
-    for (int k = 0; k < count; k++) begin
-      real phase = core_phase(first + k * CFG_PERIOD);
-      if (phase < PHASE_GUARD || phase > core_period - PHASE_GUARD) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
-  // cfg_clk cycles after which the two clocks stand at nearly the same phase again
-  function automatic int repeat_edges();
-    for (int k = 40; k < 1000; k++) begin
-      real shift = k * CFG_PERIOD - core_period * $floor(k * CFG_PERIOD / core_period + 0.5);
-      if (shift < REPEAT_TOLERANCE && shift > -REPEAT_TOLERANCE) return k;
-    end
-    return 0;
-  endfunction
-
-  // Writes done since drop_count, from a SCHED_PTR read. The level field stays 0.
-  function automatic int writes_since(logic [31:0] data, string what);
-    if (data[9:8] !== 2'b00 || ^data[7:0] === 1'bx) fail($sformatf("%s: SCHED_PTR reads %08h", what, data));
-    return int'(8'(data[7:0] - 8'(drop_count)));
-  endfunction
-
-  // Leaves the host 1 ns after the edge before the first edge whose phase lies in `bin`.
-  // The quiet cycles first let the core's acknowledge of the last access fall, so the
-  // port is idle at that edge.
-  task automatic wait_phase(input int bin, input int phases);
-    int waited = 0;
-    repeat (QUIET_EDGES) cfg_edge();
-    while (!phase_in($realtime - 1.0 + CFG_PERIOD, bin, phases)) begin
-      cfg_edge();
-      waited++;
-      if (waited > 100) begin
-        fail($sformatf("bench: no cfg_clk edge in phase bin %0d of %0d", bin, phases));
-        return;
-      end
-    end
-  endtask
-
-  function automatic logic [31:0] sched_data_word();
-    return 32'h8000 | 32'(drop_count * 37 % 1024);
-  endfunction
-
-  // Held access from now until reg_ack has fallen
-  task automatic held_access(input logic [7:0] address, input bit write, input logic [31:0] data,
-                             output logic [31:0] read_data);
-    reg_addr = address;
-    reg_we = write;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    reg_finish(address, read_data);
-  endtask
-
-  // Held write that returns the edge of its reg_ack, counted from the first edge that saw
-  // reg_req high
-  task automatic timed_write(output int latency);
-    logic [31:0] unused;
-    latency = -1;
-    reg_addr = SCHED_DATA;
-    reg_we = 1'b1;
-    reg_wdata = sched_data_word();
-    reg_req = 1'b1;
-    for (int k = 0; k < ACCESS_TIMEOUT && latency < 0; k++) begin
-      cfg_edge();
-      if (reg_ack === 1'b1) latency = k;
-    end
-    if (latency < 0) begin
-      fail("reg_drop: no reg_ack for a SCHED_DATA write");
-      $display("BENCH FAIL register port hung");
-      $finish;
-    end
-    if (latency < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the request was taken", latency));
-    reg_finish(SCHED_DATA, unused);
-    drop_count++;
-  endtask
-
-  // Raises a request now, 1 ns after an edge, holds it for `edges` edges and lowers it 1 ns
-  // after the last of them. With no edges, reg_req is a pulse between two edges. The host
-  // then waits for reg_ack to fall if it came, or else for one edge that sees reg_req low.
-  // A decoy puts a SCHED_PTR write on the bus at the drop.
-  task automatic drop_request(input logic [7:0] address, input bit write, input logic [31:0] data,
-                              input int edges, input bit decoy, output bit acked);
-    int waited = 0;
-    acked = 1'b0;
-    reg_addr = address;
-    reg_we = write;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    if (edges == 0) #(PULSE_NS);
-    for (int k = 0; k < edges; k++) begin
-      cfg_edge();
-      if (reg_ack === 1'b1 && !acked) begin
-        acked = 1'b1;
-        if (k < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the first edge that saw reg_req", k));
-      end
-    end
-    reg_req = 1'b0;
-    if (decoy) begin
-      reg_addr = SCHED_PTR;
-      reg_we = 1'b1;
-      reg_wdata = 32'h0000_00C3;
-    end
-    if (!acked) cfg_edge();
-    while (reg_ack !== 1'b0) begin
-      cfg_edge();
-      waited++;
-      if (waited > ACCESS_TIMEOUT) begin
-        fail("reg_drop: reg_ack stuck high after a request was lowered");
         $display("BENCH FAIL register port hung");
         $finish;
       end
@@ -2538,6 +2370,182 @@ module sfb_tb;
     reg_write(SCHED_PTR, 32'h0);
     check_reset_values(8'h00, "reg_early_ack, at the end");
     check_error(32'h0, "reg_early_ack");
+  endtask
+
+  // ===================================================================
+  // REGISTER REQUEST DROPS
+  // ===================================================================
+
+  // A rise of reg_ack is counted at the last rising edge of the block's cfg clock at or
+  // before it (cfg_clk, or core_clk in test mode), since reg_ack leaves a flop on that
+  // clock. That edge sees reg_req as it stood just before it. The bench never changes
+  // reg_req on an edge of either clock (the host drives it 1 ns or more after a cfg_clk
+  // edge), so the value read when the edge wakes this block is the one the block sampled,
+  // whichever of the edge and the rise the simulator runs first. Rises count from the first
+  // release of cfg_rst_n, so that the random start of a netlist is not judged.
+  wire ack_rule_clock = test_mode ? core_clk : cfg_clk;
+  logic ack_rule_clock_last = 1'b0;
+  logic ack_rule_request = 1'b0;             // reg_req at the last edge
+  realtime ack_rule_edge = 0.0;
+  logic ack_rule_last = 1'b0;
+  bit ack_rule_on = 1'b0;
+
+  always @(posedge ack_rule_clock or negedge ack_rule_clock or posedge reg_ack or negedge reg_ack
+           or posedge cfg_rst_n) begin
+    if (cfg_rst_n === 1'b1) ack_rule_on = 1'b1;
+    if (ack_rule_clock === 1'b1 && ack_rule_clock_last !== 1'b1) begin
+      ack_rule_request = reg_req;
+      ack_rule_edge = $realtime;
+    end
+    ack_rule_clock_last = ack_rule_clock;
+    if (ack_rule_on && reg_ack === 1'b1 && ack_rule_last === 1'b0 && ack_rule_request !== 1'b1) begin
+      fail($sformatf("reg_ack rose at the cfg clock edge of %0t ns, which saw reg_req low", ack_rule_edge));
+    end
+    ack_rule_last = reg_ack;
+  end
+
+  localparam int DROP_PHASES = 6;            // start phases of the drop sweep over a core_clk period
+  localparam int RESET_PHASES = 3;
+  localparam int QUIET_EDGES = 6;            // idle cfg_clk cycles before each case
+  localparam int PULSE_NS = 25;              // a request that no edge sees
+  localparam real PHASE_GUARD = 0.1;         // ns between the edges of a repeated access
+  localparam real REPEAT_TOLERANCE = 0.05;   // ns of phase drift between an access and its repeat
+
+  int drop_count = 0;                        // SCHED_DATA writes done, as SCHED_PTR must show
+  int drop_cases = 0;
+  int drop_acked = 0;                        // first writes acknowledged before their drop
+  int drop_unacked = 0;
+  int next_taken = 0;                        // next writes dropped while waiting, found done
+  int next_untaken = 0;
+  int reset_trials = 0;
+  int reset_either[2][2] = '{default: '{default: 0}}; // [held][done once more], where both are allowed
+  string next_names[4] = '{"write", "read", "write dropped after 1 edge", "write dropped after 3 edges"};
+
+  // Phase of a cfg_clk edge after core_clk, 0 on a core_clk edge
+  function automatic real core_phase(realtime moment);
+    real offset = moment - core_edge_time;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  function automatic bit phase_in(realtime moment, int bin, int phases);
+    return int'($floor(core_phase(moment) * phases / core_period)) == bin;
+  endfunction
+
+  // No core_clk edge within PHASE_GUARD of `count` cfg_clk edges from `first`
+  function automatic bit edges_clear(realtime first, int count);
+    for (int k = 0; k < count; k++) begin
+      real phase = core_phase(first + k * CFG_PERIOD);
+      if (phase < PHASE_GUARD || phase > core_period - PHASE_GUARD) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // cfg_clk cycles after which the two clocks stand at nearly the same phase again
+  function automatic int repeat_edges();
+    for (int k = 40; k < 1000; k++) begin
+      real shift = k * CFG_PERIOD - core_period * $floor(k * CFG_PERIOD / core_period + 0.5);
+      if (shift < REPEAT_TOLERANCE && shift > -REPEAT_TOLERANCE) return k;
+    end
+    return 0;
+  endfunction
+
+  // Writes done since drop_count, from a SCHED_PTR read. The level field stays 0.
+  function automatic int writes_since(logic [31:0] data, string what);
+    if (data[9:8] !== 2'b00 || ^data[7:0] === 1'bx) fail($sformatf("%s: SCHED_PTR reads %08h", what, data));
+    return int'(8'(data[7:0] - 8'(drop_count)));
+  endfunction
+
+  // Leaves the host 1 ns after the edge before the first edge whose phase lies in `bin`.
+  // The quiet cycles first let the core's acknowledge of the last access fall, so the
+  // port is idle at that edge.
+  task automatic wait_phase(input int bin, input int phases);
+    int waited = 0;
+    repeat (QUIET_EDGES) cfg_edge();
+    while (!phase_in($realtime - 1.0 + CFG_PERIOD, bin, phases)) begin
+      cfg_edge();
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("bench: no cfg_clk edge in phase bin %0d of %0d", bin, phases));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] sched_data_word();
+    return 32'h8000 | 32'(drop_count * 37 % 1024);
+  endfunction
+
+  // Held access from now until reg_ack has fallen
+  task automatic held_access(input logic [7:0] address, input bit write, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_finish(address, read_data);
+  endtask
+
+  // Held write that returns the edge of its reg_ack, counted from the first edge that saw
+  // reg_req high
+  task automatic timed_write(output int latency);
+    logic [31:0] unused;
+    latency = -1;
+    reg_addr = SCHED_DATA;
+    reg_we = 1'b1;
+    reg_wdata = sched_data_word();
+    reg_req = 1'b1;
+    for (int k = 0; k < ACCESS_TIMEOUT && latency < 0; k++) begin
+      cfg_edge();
+      if (reg_ack === 1'b1) latency = k;
+    end
+    if (latency < 0) begin
+      fail("reg_drop: no reg_ack for a SCHED_DATA write");
+      $display("BENCH FAIL register port hung");
+      $finish;
+    end
+    if (latency < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the request was taken", latency));
+    reg_finish(SCHED_DATA, unused);
+    drop_count++;
+  endtask
+
+  // Raises a request now, 1 ns after an edge, holds it for `edges` edges and lowers it 1 ns
+  // after the last of them. With no edges, reg_req is a pulse between two edges. The host
+  // then waits for reg_ack to fall if it came, or else for one edge that sees reg_req low.
+  // A decoy puts a SCHED_PTR write on the bus at the drop.
+  task automatic drop_request(input logic [7:0] address, input bit write, input logic [31:0] data,
+                              input int edges, input bit decoy, output bit acked);
+    int waited = 0;
+    acked = 1'b0;
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    if (edges == 0) #(PULSE_NS);
+    for (int k = 0; k < edges; k++) begin
+      cfg_edge();
+      if (reg_ack === 1'b1 && !acked) begin
+        acked = 1'b1;
+        if (k < 3) fail($sformatf("reg_drop: reg_ack %0d cfg_clk edges after the first edge that saw reg_req", k));
+      end
+    end
+    reg_req = 1'b0;
+    if (decoy) begin
+      reg_addr = SCHED_PTR;
+      reg_we = 1'b1;
+      reg_wdata = 32'h0000_00C3;
+    end
+    if (!acked) cfg_edge();
+    while (reg_ack !== 1'b0) begin
+      cfg_edge();
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail("reg_drop: reg_ack stuck high after a request was lowered");
+        $display("BENCH FAIL register port hung");
+        $finish;
+      end
+    end
+  endtask
+
   // One case of the drop sweep. The write is seen high at `edges` edges from E0, where the
   // port is idle, so for edges > 0 it is taken at E0 and done exactly once, acknowledged or
   // not. Its reg_ack can come only at E0 + 3 or later and at an edge that sees reg_req high,
