@@ -434,13 +434,19 @@ form of the mends.
      - not covered; listed in :doc:`verification`
    * - MR-12
      - A host that has seen reg_ack still holds reg_req when a core reset
-       clears it, so the access is done again, and its acknowledge could be
-       taken for the host's next request.
-     - medium
-     - A request that the host drops before its acknowledge is abandoned,
-       and a new request waits until the core's acknowledge has fallen.
-     - ``+test=reg_core_reset`` (host that holds reg_req, request dropped
-       during a core reset)
+       clears it, so the access is taken again after the reset. The host
+       then lowers reg_req and raises its next request, and the repeat's
+       acknowledge, still on its way through the synchroniser, ends that
+       request at its second cfg_clk edge with read data that changed a few
+       nanoseconds before.
+     - high
+     - A request whose reg_req is seen low before reg_ack keeps its request
+       level until its own acknowledge has come back, and then falls without
+       reg_ack. The next request is taken only once that acknowledge has
+       fallen.
+     - ``+test=reg_early_ack`` (core reset under a held write, and writes
+       dropped without a reset, each followed at once by a read, with the
+       earliest-acknowledge rule of every run); ``+test=reg_core_reset``
    * - MR-13
      - Lag 59 at level 2 is exact only for some pipeline latencies. With
        level-1 node c in cycles 0 and 1 and level 2 reading input c in
@@ -472,3 +478,67 @@ form of the mends.
      - low
      - No change yet. Open.
      - not covered
+
+Review of the register port change
+----------------------------------
+
+The handshake of MR-12 was reviewed the same way, from the requirements,
+the plan and the documents, with every reset and every host action placed at
+each point of an access. The changed handshake closes MR-12's case at both
+ends of its reset window. The findings below are against the documents as
+they stood, and the fixes are in :doc:`interface`, :doc:`integration` and
+:doc:`constraints`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-17
+     - The host lowers reg_req at the edge where the acknowledge arrives.
+       Read literally, the documents raised reg_ack then, which the host
+       would take for its next request.
+     - high as read, low as built
+     - reg_ack rises only at an edge that sees reg_req high, as the RTL
+       does. Otherwise the request is dropped. Now stated.
+     - the rule of every run that reg_ack rises only at an edge that sees
+       reg_req high; ``+test=reg_drop`` (drops at every edge up to reg_ack)
+   * - MR-18
+     - A host holds reg_req through a cfg reset alone. The request is taken
+       again when the cfg logic leaves reset, so a swap request is done
+       twice and acknowledged once, against a table that said no
+       acknowledge.
+     - medium
+     - The outcome is stated for both cfg reset rows, and a host that needs
+       single execution lowers reg_req while cfg_rst_n is low.
+     - ``+test=reg_drop`` (cfg reset under a write, with a host that holds
+       reg_req through it and one that lowers it)
+   * - MR-19
+     - A request lowered while it still waits for a dropped one is never
+       taken, but the documents said a dropped request is done once.
+     - medium
+     - The rows now separate a request lowered before it was taken (not
+       done) from one lowered after (done once).
+     - ``+test=reg_drop`` (next write dropped while it waits; both counts
+       are accepted there, since the port cannot show whether it was taken)
+   * - MR-20
+     - In test mode the reset synchronisers are bypassed. A short cfg reset
+       during an access lets the next request be taken before the
+       interrupted access's acknowledge has fallen, and that acknowledge
+       ends it.
+     - low
+     - cfg_rst_n must stay low for at least 8 core_clk cycles in test mode.
+     - not covered (a rule for the tester)
+   * - MR-21
+     - After a cfg reset alone, no acknowledge of the interrupted access may
+       reach the synchroniser once it samples again. The margin rested on an
+       unstated clock ratio, and no minimum reset pulse was given.
+     - low
+     - :doc:`constraints` derives the margin (about 35 ns at the rated
+       clocks, with the ratio it needs), and :doc:`integration` gives the
+       minimum reset pulse of one cycle of the domain's clock.
+     - not covered by a run (a derivation)
