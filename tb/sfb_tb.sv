@@ -2485,6 +2485,18 @@ module sfb_tb;
     reg_finish(address, read_data);
   endtask
 
+  // SCHED_PTR against the writes counted so far, which then follow it
+  task automatic check_drop_count(input string what);
+    logic [31:0] data;
+    int done;
+    held_access(SCHED_PTR, 1'b0, '0, data);
+    done = writes_since(data, what);
+    if (done != 0) begin
+      fail($sformatf("%s: SCHED_PTR reads %02h, expected %02h", what, data[7:0], 8'(drop_count)));
+      drop_count += done;
+    end
+  endtask
+
   // Held write that returns the edge of its reg_ack, counted from the first edge that saw
   // reg_req high
   task automatic timed_write(output int latency);
@@ -2602,12 +2614,7 @@ module sfb_tb;
       end
     endcase
 
-    held_access(SCHED_PTR, 1'b0, '0, data);
-    done = writes_since(data, what);
-    if (done != 0) begin
-      fail($sformatf("%s: SCHED_PTR reads %02h, expected %02h", what, data[7:0], 8'(drop_count)));
-      drop_count += done;
-    end
+    check_drop_count(what);
     drop_cases++;
   endtask
 
@@ -2719,12 +2726,7 @@ module sfb_tb;
     end
     drop_count += done + (!held && next_write ? 1 : 0);
 
-    held_access(SCHED_PTR, 1'b0, '0, data);
-    done = writes_since(data, what);
-    if (done != 0) begin
-      fail($sformatf("%s: SCHED_PTR reads %02h, expected %02h", what, data[7:0], 8'(drop_count)));
-      drop_count += done;
-    end
+    check_drop_count(what);
     reset_trials++;
   endtask
 
