@@ -9,12 +9,11 @@ Ports and registers are specified in :doc:`interface`, and the port budgets
 are derived in :doc:`constraints`.
 
 Measured figures in these notes name their run. The hand-off views now
-come from run full-b3ec120, the layout of the RTL with the CLIP register and the
-five mends (release 2.0), and its port timing is in the table under Port
-budgets. Power, taps, drop and mean clock arrivals elsewhere in these notes
+come from run full-f6c9562, the layout of release 2.1, and its port timing
+is in the table under Port budgets. Power, taps, drop and mean clock arrivals elsewhere in these notes
 come from run full-5650bbd, the release run of release 1.0 (the RTL frozen
 at 97ad3e6, HB_TAPS = 11), and were not measured again on the new layout
-except where a figure names run full-b3ec120. The arrival spread and the
+except where a figure names run full-f6c9562. The arrival spread and the
 placement of the west interface come from run full-aab7ca4 and its views
 (run record "Hand-off views of run full-aab7ca4").
 
@@ -233,24 +232,24 @@ for core_clk and ``u_regport.held_wdata[22]$_DFF_P_/CLK`` for cfg_clk in
 func mode, and ``u_lq3.u_sram/u_collar.captured_data[11]$_DFF_P_/CLK`` in
 shift mode. A new run chooses its own.
 
-The Liberty models of run full-b3ec120 against the block's own timing under
+The Liberty models of run full-f6c9562 against the block's own timing under
 the models' conditions (``make views-compare``), at the slow corner with
 outputs at 20 fF, beside those of release 1.1 (run release-dbd3f63):
 
 ================  =================  ============  ============
-port              quantity           release 1.1   full-b3ec120
+port              quantity           release 1.1   full-f6c9562
 ================  =================  ============  ============
-sw_valid          setup to core_clk  -2.164 ns     -2.038 ns
-sw_valid          hold to core_clk   2.272 ns      2.144 ns
-sw_credit_valid   clock to output    4.302 ns      3.784 ns
-fmt_valid         clock to output    4.327 ns      4.165 ns
-reg_addr[0]       setup to cfg_clk   -0.077 ns     -0.031 ns
-reg_rdata[0]      clock to output    1.676 ns      1.715 ns
+sw_valid          setup to core_clk  -2.164 ns     -2.249 ns
+sw_valid          hold to core_clk   2.272 ns      2.356 ns
+sw_credit_valid   clock to output    4.302 ns      3.751 ns
+fmt_valid         clock to output    4.327 ns      3.883 ns
+reg_addr[0]       setup to cfg_clk   -0.077 ns     -0.057 ns
+reg_rdata[0]      clock to output    1.676 ns      1.613 ns
 ================  =================  ============  ============
 
-The models agree with the block within 3.7 ps at every corner for these
-ports. The new layout is placed and routed again, so each port moves by up
-to 0.5 ns and the level above must time against the new models.
+The models agree with the block within 3.2 ps at every corner for these
+ports. Each layout is placed and routed again, so each port moves by up to
+0.5 ns and the level above must time against the new models.
 
 Switch link
 -----------

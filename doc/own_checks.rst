@@ -249,22 +249,22 @@ On the views of release 1.1 (run release-dbd3f63) it found them within
 Results
 -------
 
-In run full-b3ec120 (``make signoff RECORD=1`` at b3ec120,
-runs/full_b3ec120.rst):
+In run full-f6c9562 (``make signoff RECORD=1`` at f6c9562,
+runs/full_f6c9562.rst):
 
 =================  =========================  ===========================================
 check              input                      result
 =================  =========================  ===========================================
 check-floorplan    ``6_final.odb``            pass, utilisation 52.4%
-check-scan         ``6_final.odb``            pass, 8 chains, 8,693 scan flops
+check-scan         ``6_final.odb``            pass, 8 chains, 8,694 scan flops
 check-reset-x      final netlist              pass, 28 cycles in reset and 1,000 after
                                               release
-check-power-grid   the run's sign-off folder  pass, worst Metal5 at 78.5% and Metal1 rail
-                                              at 42.6% of the 70% bar at fast, drop
-                                              6.10 mV at fast at 1.25 x
-check-sram-clock   ``6_final.odb``            pass, 1.365 ns early at slow and 0.591 ns
+check-power-grid   the run's sign-off folder  pass, worst Metal5 at 78.6% and Metal1 rail
+                                              at 42.2% of the 70% bar at fast, drop
+                                              6.14 mV at fast at 1.25 x
+check-sram-clock   ``6_final.odb``            pass, 1.381 ns early at slow and 0.605 ns
                                               at fast
-views-compare      the views and database     pass, largest difference 3.7 ps
+views-compare      the views and database     pass, largest difference 3.2 ps
 =================  =========================  ===========================================
 
 The bad cases ran in a CI trial on a clean clone at 0d5593b: every case

@@ -379,7 +379,7 @@ then shows no pass and MBIST_FAIL is not zero. Sign-off plants it as a fault.
 Not checked
 -----------
 
-- Six mutants survive in run full-b3ec120 (90% of all caught, 85% of
+- Six mutants survive in run full-f6c9562 (90% of all caught, 85% of
   control): the MBIST collar's address bit 6 of u_l2q inverted, the cfg clock
   mux input inverted, bit 2 of ingress's unit-cover test stuck at 1 (a
   width-8 slot's range), ingress's sample count bit 12 inverted, u_lq0's

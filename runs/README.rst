@@ -7,7 +7,7 @@ parasitics that stage has. Cells are placed standard cells with scan flops,
 ties and repair buffers, without fill; area is standard-cell area.
 Function-only runs (bench, gate-level, coverage, mutants) have records of
 their own, the last :doc:`function_57caa38`. ``runs/signoff.csv`` holds the
-figures of run full-b3ec120, written by ``make signoff RECORD=1``, against
+figures of run full-f6c9562, written by ``make signoff RECORD=1``, against
 which later sign-off runs are compared. Its rows of baldachin_sfb_eco1 come
 from the sign-off of run eco1-dev2, at a86742c.
 
@@ -267,3 +267,29 @@ model of run full-5650bbd against the block (:doc:`views_5650bbd`).
      - 49,757
      - :doc:`full_b3ec120`
 
+   * - trial-b5b9a11
+     - b5b9a11, register port mend; build from an empty folder
+     - whole pass: 6_final, sign-off: every item but electrical passes;
+       electrical fails 6 fanout items (two clock buffers of
+       u_ingress.status_clk at 16, limit 8); every own check passes
+     - +0.464 (ECO round 4 extraction)
+     - 0
+     - func +0.113 / +0.050 (ECO round 4 extraction)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`full_f6c9562`
+   * - full-f6c9562
+     - trial-b5b9a11's stages to 5_3_fillcell, ECO stage and later at
+       3805180 (clock fanout split), sign-off at f6c9562
+     - whole pass: 6_final, sign-off (SIGNOFF PASS, 30 passed; every own
+       check passes)
+     - +0.420
+     - 0
+     - func +0.113 / +0.050; shift +0.113 / +0.050
+     - 0
+     - 0
+     - 0.987
+     - 49,605
+     - :doc:`full_f6c9562`

@@ -2,19 +2,19 @@ name,figure,value
 baldachin_sfb,bench_samples_per_cycle,1
 baldachin_sfb,bench_steady_from_ns,36785.6
 baldachin_sfb,bench_steady_to_ns,96929.6
-baldachin_sfb,cell_area_um2,989806
+baldachin_sfb,cell_area_um2,987351
 baldachin_sfb,core_area_um2,3.31073e+06
 baldachin_sfb,die_area_um2,3.42469e+06
-baldachin_sfb,excepted_endpoints,178
+baldachin_sfb,excepted_endpoints,176
 baldachin_sfb,exceptions,13
-baldachin_sfb,hold_slack_ns,0.041092
+baldachin_sfb,hold_slack_ns,0.049856
 baldachin_sfb,max_delays_ns,7.5
 baldachin_sfb,period_ns,7.518
-baldachin_sfb,power_mw,137.319
-baldachin_sfb,setup_slack_ns,0.126323
-baldachin_sfb,synth_cells,44614
-baldachin_sfb,timed_endpoints,53158
-baldachin_sfb,wire_length_um,2.74223e+06
+baldachin_sfb,power_mw,137.508
+baldachin_sfb,setup_slack_ns,0.419622
+baldachin_sfb,synth_cells,44482
+baldachin_sfb,timed_endpoints,53163
+baldachin_sfb,wire_length_um,2.73685e+06
 baldachin_sfb_eco1,bench_samples_per_cycle,1
 baldachin_sfb_eco1,bench_steady_from_ns,36785.6
 baldachin_sfb_eco1,bench_steady_to_ns,96929.6

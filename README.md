@@ -11,52 +11,54 @@ SystemVerilog RTL to GDS with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the placed database of run full-b3ec120 (`make layout-png`).
+The picture is the placed database of run full-f6c9562 (`make layout-png`).
 
 The RTL was frozen at commit 97ad3e6 (HB_TAPS = 11), and the outline was
 derived from it for 52% utilisation: core 2,228.64 x 1,485.54 um, die
 2,259.36 x 1,515.78 um (3.425 mm², a goal of the locked limits).
 doc/floorplan.rst gives the derivation. Since release 1.1 the RTL has
-gained the CLIP status register and the mends of five faults found at the
-ports (release 2.0 below), and the block was laid out again from it with
-the same flow, floorplan and outline.
+gained the CLIP status register, the mends of five faults found at the
+ports (release 2.0) and a mend of the register port's handshake (release
+2.1 below), and the block was laid out again from it with the same flow,
+floorplan and outline.
 
-Run full-b3ec120 (`make views` from an empty build on a fresh clone, then
-`make signoff RECORD=1` at b3ec120 in the same checkout, with nothing
-rebuilt) gave **SIGNOFF PASS**: every sign-off check passed in both modes
-at the slow, typical and fast corners, DRC and LVS included, and every own
-check and the model comparison passed in the same run. signoff/pending is
-empty, so release 2.0 is **signed off**.
+Run full-f6c9562 gave **SIGNOFF PASS**: every sign-off check passed in both
+modes at the slow, typical and fast corners, DRC and LVS included, and every
+own check and the model comparison passed in the same run. signoff/pending
+is empty, so release 2.1 is **signed off**. How the run was made is in
+runs/full_f6c9562.rst: its stages up to detailed route and fill come from a
+build from an empty folder at b5b9a11, and the ECO stage and everything
+after it were built again at 3805180.
 
 ## Targets
 
 Figures name the run that gave them; runs/README.rst has the run table and
-a record of each run (runs/full_b3ec120.rst for this one).
+a record of each run (runs/full_f6c9562.rst for this one).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 1.0 sample per cycle | 1.000 | full-b3ec120 |
-| setup, func, slow / typ / fast | >= 0 ns | +0.126 / +1.348 / +1.717 ns | full-b3ec120 |
-| setup, shift, slow | >= 0 ns | +18.523 ns | full-b3ec120 |
-| hold, func, slow / typ / fast | >= 0 ns | +0.168 / +0.094 / +0.041 ns | full-b3ec120 |
-| hold, shift, slow / typ / fast | >= 0 ns | +0.168 / +0.094 / +0.041 ns, output hold and removal met | full-b3ec120 |
-| clock port skew (worst mode) | 3% of the period or 0.5 ns | 0.804 ns (limit 1.2 ns) | full-b3ec120 |
-| clock pin slew, typical | 150 ps | 116.3 ps | full-b3ec120 |
-| electrical (slew, load, fanout), antenna | within limits | met | full-b3ec120 |
-| static IR drop at 1.25 x peak, per rail | 24 mV | 6.10 mV (fast, the largest current), 5.01 mV (slow); sign-off's own figure 3.89 mV at 1.0 x typical, with linked cell pins | full-b3ec120 (own check) |
-| strap, rail and via current at 1.25 x peak | < 70% of LEF DC limit | Metal5 78.5% of that bar, Metal1 rails 42.6%, vias under 20% (fast) | full-b3ec120 (own check) |
-| utilisation at the frozen outline | 52% | 52.4% of the routed core | full-b3ec120 (own check) |
-| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist | full-b3ec120 |
-| DRC, LVS | clean | 0 DRC violations; LVS 11 of 11 | full-b3ec120 |
-| SRAM clock earliness, slow / fast | 0.75 / 0.35 ns | 1.365 / 0.591 ns | full-b3ec120 (own check) |
-| scan flush, four-state reset | pass | 8 chains, 8,693 flops; no control output X after reset | full-b3ec120 (own checks) |
-| peak power (workload, typical) | plan: 70 mW | 137.3 mW, 42.0 mW of it clock (fast corner 168.7 mW) | full-b3ec120 |
-| placed cells (plan) | about 32,000 | 49,757 routed (44,614 synthesized) at HB_TAPS = 11 | full-b3ec120 |
-| global route overflow | 0 | 0 | full-b3ec120 |
-| bench | all pass | 16 of 16 bench items on RTL, 24 of 24 gate-level | full-b3ec120 |
-| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | full-b3ec120 |
-| mutants | 85% of 30, 70% of 20 | 90%, control 85% | full-b3ec120 |
-| Liberty model against the block, one port of each interface | own tolerance 5 ps | 3.7 ps largest difference | full-b3ec120 (views-compare) |
+| throughput, sustained workload | 1.0 sample per cycle | 1.000 | full-f6c9562 |
+| setup, func, slow / typ / fast | >= 0 ns | +0.420 / +1.222 / +1.632 ns | full-f6c9562 |
+| setup, shift, slow | >= 0 ns | +17.407 ns | full-f6c9562 |
+| hold, func, slow / typ / fast | >= 0 ns | +0.113 / +0.081 / +0.050 ns | full-f6c9562 |
+| hold, shift, slow / typ / fast | >= 0 ns | +0.113 / +0.081 / +0.050 ns, output hold and removal met | full-f6c9562 |
+| clock port skew (worst mode) | 3% of the period or 0.5 ns | 0.816 ns (limit 1.2 ns) | full-f6c9562 |
+| clock pin slew, typical | 150 ps | 137.7 ps | full-f6c9562 |
+| electrical (slew, load, fanout), antenna | within limits | met | full-f6c9562 |
+| static IR drop at 1.25 x peak, per rail | 24 mV | 6.14 mV (fast, the largest current), 5.04 mV (slow); sign-off's own figure 3.89 mV at 1.0 x typical, with linked cell pins | full-f6c9562 (own check) |
+| strap, rail and via current at 1.25 x peak | < 70% of LEF DC limit | Metal5 78.6% of that bar, Metal1 rails 42.2%, vias under 20% (fast) | full-f6c9562 (own check) |
+| utilisation at the frozen outline | 52% | 52.4% of the routed core | full-f6c9562 (own check) |
+| MBIST on all 12 macros, final netlist | pass | passes on the synthesized and the final netlist | full-f6c9562 |
+| DRC, LVS | clean | 0 DRC violations; LVS 11 of 11 | full-f6c9562 |
+| SRAM clock earliness, slow / fast | 0.75 / 0.35 ns | 1.381 / 0.605 ns | full-f6c9562 (own check) |
+| scan flush, four-state reset | pass | 8 chains, 8,694 flops; no control output X after reset | full-f6c9562 (own checks) |
+| peak power (workload, typical) | plan: 70 mW | 137.5 mW, 42.4 mW of it clock (fast corner 168.9 mW) | full-f6c9562 |
+| placed cells (plan) | about 32,000 | 49,605 routed (44,482 synthesized) at HB_TAPS = 11 | full-f6c9562 |
+| global route overflow | 0 | 0 | trial-b5b9a11 (same global route) |
+| bench | all pass | 16 of 16 bench items on RTL, 24 of 24 gate-level | full-f6c9562 |
+| coverage (lines, branches) | 90% | 99.5% of lines, 98.9% of branches | full-f6c9562 |
+| mutants | 85% of 30, 70% of 20 | 90%, control 85% | full-f6c9562 |
+| Liberty model against the block, one port of each interface | own tolerance 5 ps | 3.2 ps largest difference | full-f6c9562 (views-compare) |
 
 Sign-off's DRC does not check density. The kit's density deck finds the
 block without fill under its minimum density on Activ, Metal1 to Metal5
@@ -67,40 +69,46 @@ is an estimate. Sign-off's own IR figure comes from its solver with linked
 cell pins, which shorts the rail under each cell; our slow and fast drops
 read each pin as its bar on the rail.
 
+## Release 2.1
+
+Release 2.1 is the layout of run full-f6c9562. Against release 2.0 it
+changes:
+
+- The register port. A request whose reg_req is seen low before reg_ack
+  keeps its request level until its own acknowledge has come back, then
+  falls without reg_ack, and the next request is taken only once that
+  acknowledge has fallen. Before, the acknowledge of a repeat that a core
+  reset caused, or of any dropped access, could end the host's next request
+  with read data that had changed a few nanoseconds before
+  (doc/design_review.rst, MR-12). doc/interface.rst states when a request is
+  taken, that reg_ack comes at the third cfg_clk edge after that or later
+  and only at an edge that sees reg_req high, and the outcome of every
+  dropped or interrupted request.
+- The ECO rounds split a clock buffer over its fanout limit. The tree
+  builder had left two buffers of one gated clock driving 16 loads against
+  the kit's limit of 8.
+- The bench checks in every run that reg_ack rises only at an edge that
+  sees reg_req high and not before the third edge, and has two more runs,
+  reg_early_ack (fails on release 2.0's register port) and reg_drop.
+
+The review of the change found five points in the documents (MR-17 to
+MR-21), all fixed there. Open: a core reset clears reg_ack without a cfg_clk
+edge (MR-11, the host must synchronise reg_ack if it lets core_rst_n fall
+during an access); the documents do not give the last output after run is
+cleared (MR-16); in test mode cfg_rst_n must stay low for 8 core_clk cycles
+(MR-20, a rule for the tester that no run covers); the margin after a cfg
+reset alone rests on the clock ratio derived in doc/constraints.rst and is
+not simulated at other ratios; the bench weaknesses and the six mutant
+survivors listed in doc/verification.rst; the four-cycle credit bound is
+checked only indirectly at the ports; the LEF abstract equals release
+2.0's byte for byte (md5) but was not compared with release 1.1's; and the
+block has no fill (see above).
+
 ## Release 2.0
 
-Release 2.0 is the layout of run full-b3ec120 from the RTL at b3ec120. Against
-release 1.1 the RTL gained:
-
-- CLIP (0x09), the sticky record of full-scale words per slot at ingress
-  and per level out of the combiners, first made as ECO 1 and now part of
-  the RTL (doc/interface.rst, doc/eco.rst).
-- Mends of five faults found at the ports (doc/design_review.rst, MR-1 to
-  MR-5): a core reset alone no longer lets the register port acknowledge an
-  access it undid; level-2 schedule words with a lag above 31 are refused;
-  a SLOT_CFG write that enables a slot on units that are not drained, or
-  inside another enabled slot's range, or that moves an enabled slot, is
-  refused; a slot of width w is granted 127·w + 1 credits, so a wide slot
-  never meets a full queue; a swap requested or pending as run clears waits
-  for the round that level 1 finishes.
-- The review of the mends found eleven more faults in their first form
-  (MR-6 to MR-16). Nine are fixed in the RTL or the documents. Two are open:
-  a core reset clears reg_ack without a cfg_clk edge (MR-11, the host must
-  synchronise reg_ack if it lets core_rst_n fall during an access), and the
-  documents do not give the last output after run is cleared (MR-16).
-
-The flow, floorplan, outline and limits are those of release 1.1. The trial
-run trial-df349f8 built the same database (md5 of every stage equal) and
-passed every physical sign-off check with the bench of its day, which still
-expected the old grants.
-
-Open, besides MR-11 and MR-16: the
-bench's wide_credit run did not reproduce the reported drop on the RTL
-before the mends (it fails there only on the grant count); the
-four-cycle credit bound is checked only indirectly at the ports; the LEF
-abstract was not compared with release 1.1's, whose views are not on this
-machine; and the block has no fill (see above). The mutant survivors are
-listed in doc/verification.rst.
+Release 2.0 (run full-b3ec120 at b3ec120, **signed off**) added CLIP and the
+mends of five faults found at the ports (MR-1 to MR-16). Its figures and
+record are in runs/full_b3ec120.rst.
 
 ECO 1's patches and scripts (eco/, eco1.mk, signoff/baldachin_sfb_eco1.toml,
 design_eco1.json) are no longer part of the build or of CI. They stay in the
