@@ -197,4 +197,4 @@ Not run
 The kit's density deck was not run. The LEF was not compared with release
 1.1's. The stages up to detailed route were not built again from an empty
 folder at 3805180, since only eco_repair.tcl, which the ECO stage reads,
-differs from b5b9a11 in what the build reads. CI_TRIAL
+differs from b5b9a11 in what the build reads. CI (``.ci/run``, empty HOME) on a clean clone at f6c9562 passed 12 of 12 steps in 28 min, beside this run.
